@@ -1,0 +1,468 @@
+Force reduction node: interface
+===============================
+
+This document specifies what is seen at the ports and registers of ``frn``,
+fully enough to build a testbench from it. The plan (doc/plan.rst) explains
+the structure behind it. Where several requests can meet on one address or
+resource, the outcome is given here, or it is stated that the order is free.
+
+All times are in cycles of ``clk`` unless an APB cycle is named. A transfer
+on a valid/ready port happens at a rising edge where both are high.
+
+Ports
+-----
+
+``L`` is the parameter ``NUM_LANES`` (4 to 6). Lane ``i`` of a lane bus
+occupies bits ``[32*i+31:32*i]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - ``tgt_valid``, ``tgt_ready``
+     - in, out
+     - 1
+     - particle header handshake
+   * - ``tgt_pid``
+     - in
+     - 9
+     - particle id of the header
+   * - ``lane_valid``, ``lane_ready``, ``lane_last``
+     - in, out, in
+     - L
+     - one handshake per lane; ``lane_last`` marks the lane's last
+       transfer of the particle
+   * - ``lane_ax``, ``lane_ay``, ``lane_az``, ``lane_pot``
+     - in
+     - 32 L
+     - FP32 acceleration components and potential
+   * - ``retry_valid``, ``retry_ready``
+     - out, in
+     - 1
+     - retry post handshake
+   * - ``retry_pid``, ``retry_exp``
+     - out
+     - 9, 32
+     - particle id and raised exponent word
+   * - ``child0_valid`` .. ``child2_valid``
+     - in
+     - 1
+     - a flit on the child link this cycle
+   * - ``child0_data`` .. ``child2_data``
+     - in
+     - 32
+     - flit data
+   * - ``child0_credit`` .. ``child2_credit``
+     - out
+     - 1
+     - one credit returned to the child this cycle
+   * - ``up_valid``, ``up_data``
+     - out
+     - 1, 32
+     - a flit of a sum on the uplink this cycle
+   * - ``up_credit``
+     - in
+     - 1
+     - one credit returned by the parent this cycle
+   * - ``host_valid``, ``host_ready``
+     - in, out
+     - 1
+     - exponent memory access handshake
+   * - ``host_we``, ``host_addr``, ``host_wdata``
+     - in
+     - 1, 10, 32
+     - write enable, ``{bank, pid}``, write data
+   * - ``host_rvalid``, ``host_rdata``
+     - out
+     - 1, 32
+     - read data, in request order, with no back-pressure
+   * - ``apb_pclk``
+     - in
+     - 1
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - APB reset, active low, asserted asynchronously
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB3 control
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - byte address (bits 1:0 ignored), write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - read data, ready, error
+   * - ``test_mode``
+     - in
+     - 1
+     - selects the reset inputs in place of the synchronized resets
+   * - ``test_se``
+     - in
+     - 1
+     - scan shift enable; also the clock gates' test enable
+   * - ``test_si``, ``test_so``
+     - in, out
+     - 8
+     - scan chain inputs and outputs
+
+In functional use ``test_mode`` and ``test_se`` are low. ``test_so`` is low
+in the RTL and carries the chains once they are stitched.
+
+Number format
+-------------
+
+An exponent word holds four 8-bit fields, biased by 127 as in FP32:
+``[7:0]`` x, ``[15:8]`` y, ``[23:16]`` z and ``[31:24]`` potential. A field
+``E`` places the value 2^(E-127) at bit 61 of a 64-bit two's-complement word.
+
+Alignment
+^^^^^^^^^
+
+A finite FP32 value with sign ``s``, biased exponent ``e`` and significand
+``M`` (24 bits with the hidden one; for a subnormal ``e`` is taken as 1 and
+``M`` is the 23-bit fraction) is aligned with field ``E`` as follows.
+
+#. The shift is ``k = e - E + 38``. The magnitude is ``M * 2^k``.
+#. For ``k < 0`` the magnitude is ``M >> -k`` plus the most significant
+   dropped bit (round to nearest, ties away from zero). The result can be 0.
+#. The aligned value is the magnitude with the sign ``s`` applied in two's
+   complement.
+#. If ``e >= E + 2`` the value is 2^(E-125) or more in magnitude and cannot
+   be held. The operand is *flagged*, contributes 0, and its ``e`` is kept
+   for the raise (see `Overflow and the raised word`_).
+#. Zeros (either sign) contribute 0. Infinities and NaNs (``e = 255``)
+   contribute 0, set ``STATUS.INF_NAN`` and are counted; they are never
+   retried.
+
+Every operand is rounded on its own before it is added, so a sum does not
+depend on the order of arrival.
+
+Example: with ``E = 127``, 1.0 aligns to 2^61 and 1.5 to 3 x 2^60. The value
+3.99 aligns, 4.0 is flagged (DR2). The value 2^-40 aligns to 2^21, and 2^-62
+to 0 (2^-62 x 2^61 is one half, so it rounds up to 1; 2^-63 rounds to 0).
+
+Accumulation
+^^^^^^^^^^^^
+
+Each component is summed over all lanes and all cycles of a particle in an
+83-bit accumulator (64 bits and 19 guard bits), which cannot wrap within
+65,536 cycles. Only the *closing sum* is tested. It passes when it lies in
+[-2^63, 2^63). A particle open for more than 65,536 cycles is flagged in all
+four fields.
+
+The local partial of a particle is its four closing sums, taken modulo 2^64,
+sent as eight 32-bit flits in this order: x low, x high, y low, y high,
+z low, z high, potential low, potential high.
+
+Merge
+^^^^^
+
+The merge adds flit ``k`` of the local partial and of each enabled child,
+low half first, with the carry of the low half (0 to 3) added into the high
+half. Per component this is the exact 66-bit sum of four signed 64-bit
+words. It passes when it lies in [-2^63, 2^63); the uplink carries its low
+64 bits. A disabled child contributes 0.
+
+Overflow and the raised word
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A field is flagged by the accumulator when one of its operands was flagged,
+its closing sum fails, or the particle ran too long. It is flagged by the
+merge when its 66-bit sum fails. For a flagged field the raised value is
+
+``R = max(E + 1, e_max - 1, E + q - 62)``
+
+where ``e_max`` is the largest ``e`` of the field's flagged operands (none
+for the merge) and ``q`` is the position of the most significant bit of the
+failing sum that differs from its sign bit (the accumulator's 83-bit or the
+merge's 66-bit sum; a passing sum adds no term). Fields that are not flagged
+keep ``E``. The result is the smallest field at which the flagged operands
+fit and the sum would fit if computed again at the same values; rounding at
+the new scale can still make the reissue fail, in which case it is raised
+again.
+
+If any raised field would exceed 255, nothing is posted for that particle,
+``STATUS.EXP_SAT`` is set and ``SAT_COUNT`` counts the particle (DR12).
+
+Posts from the accumulator and the merge both start from the this-step word
+that the block holds for the pid, and the block never writes its own
+this-step bank (DR3). A particle flagged by both is posted twice; the board
+writes the fieldwise maximum of all posted words into every chip.
+
+Next exponent at the root
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At the root (``CTRL.ROOT`` = 1) each merged particle gets a proposal for
+the next step, one field per component:
+
+``P = E + (p - 60)``, clamped to 0 .. 255,
+
+where ``p`` is the position of the most significant bit of the 64-bit final
+sum that differs from bit 63. For a sum of 0 or -1, ``P = E``. An unchanged
+force then places its leading bit at bit 60, which passes the base
+predicate and also the predicate planned for the second stepping (bits 63 to
+61 agree). The proposal word is written into the next-step bank at the pid,
+whether or not the particle was flagged; a reissue writes it again.
+
+Example: ``E = 100`` and a positive x sum with its leading one at bit 61
+propose 101; one at bit 58 proposes 98.
+
+Particles and lanes
+-------------------
+
+Every chip processes the particles of a step in the same order. For each
+particle the force unit sends a header and then the lanes' transfers.
+
+Header
+^^^^^^
+
+A header (``tgt_pid``) enters a four-entry queue. ``tgt_ready`` is low when
+the queue is full, while a swap is pending, and during and after a core
+reset until the block is ready. The exponent word of the pid is read from
+the this-step bank as soon as the header is queued. A header accepted in
+cycle ``h`` can open its particle five cycles later at the earliest, so for
+full rate the next header must be accepted at least five cycles before the
+current particle closes (see doc/integration.rst).
+
+Lanes
+^^^^^
+
+A particle *opens* when its header is at the head of the queue with its
+exponent word fetched and the retry queue has an entry free to reserve.
+``lane_ready[i]`` is high while a particle is open and lane ``i`` has not yet
+made its transfer with ``lane_last`` set. Every lane makes at least one
+transfer per particle, the last with ``lane_last`` set (a lane with nothing
+to add sends zeros). The particle *closes* in the cycle in which the last
+lane makes its last transfer. If the next particle can open, its transfers
+are accepted from the following cycle, so a lane that streams back to back
+loses no cycle at a particle boundary. ``lane_ready`` does not depend on
+``lane_valid`` in the same cycle.
+
+Child links and uplink
+----------------------
+
+Child link
+^^^^^^^^^^
+
+A child sends one flit per cycle and only with a credit. Each child link has
+a 256-flit FIFO. After a core reset ends, the block returns 256 credits on
+each child link, one per cycle, and then one credit for each flit that the
+merge takes from that FIFO. Credits owed are returned one per cycle in order,
+so a pop during the initial 256 only lengthens the run of credits.
+
+A flit that arrives while its FIFO is full (a flit without a credit) is
+dropped and sets ``STATUS.CHILD_ERR[n]``. A flit on a link whose
+``CTRL.CHILD_EN`` bit is clear is discarded and credited back. A flit and a
+credit return on one link in the same cycle are independent.
+
+Merge order
+^^^^^^^^^^^
+
+The merge is positional. It starts a particle when the local partial's
+first flit is ready, every enabled child FIFO holds a flit, a retry entry
+can be reserved and the uplink buffer has room, and it then takes flit ``k``
+of every enabled head in the same cycle, waiting on any head that is empty.
+The child enables are sampled at flit 0 and held for the particle's eight
+flits (DR8). ``CTRL.CHILD_EN`` must change only while the block is idle.
+
+Uplink
+^^^^^^
+
+The block sends one flit per cycle while it holds a credit. Its credit
+count is 0 after a core reset, counts ``up_credit`` pulses and saturates at
+256. A credit that arrives at 256 is ignored and sets ``STATUS.UP_ERR``.
+
+The latency from the last flit of a particle on the latest child link to
+the last flit of its sum on ``up_data`` is at most 11 cycles when credits
+are available (the design gives 8). The merge accepts one particle every
+eight cycles.
+
+Retry port
+----------
+
+Posts wait in an eight-entry queue and leave in the order they were made.
+When the accumulator and the merge post in the same cycle, the
+accumulator's post is first. An entry is reserved when a particle opens in
+the lanes and when the merge starts a particle; it is freed when that
+particle passes or becomes a post. So a post is never lost, and the lanes
+or the merge wait for a free entry instead (DR6). With ``retry_ready`` held
+low, the block fills the queue and then stops opening particles.
+
+Host port
+---------
+
+``host_addr[9]`` selects the bank by role (0 this step, 1 next step) and
+``host_addr[8:0]`` is the pid. The role is resolved when the access is
+accepted. ``host_ready`` is low while an earlier access still waits for its
+bank, during a core reset and until the block is ready after it.
+
+Each bank has one port with fixed priority: prefetch read, merge read, root
+write, then the host. An accepted access issues in the first cycle in which
+no higher request wants its bank. A read returns ``host_rdata`` with
+``host_rvalid`` three cycles after it is accepted, plus one cycle for every
+cycle it waited. Reads return in the order accepted.
+
+Outcomes when requests meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - host write to the this-step bank at pid ``P``, header of ``P``
+       queued and not yet open
+     - the header's particle aligns with the written word, whether its
+       prefetch issued before or after the write
+   * - the same, with the particle of ``P`` already open
+     - the open particle keeps its word; the board must not write a pid in
+       flight
+   * - host write and merge read of the same pid
+     - the merge read issues first and sees the old word; a merge read
+       issued after the write sees the new one
+   * - host write and root write to one pid of the next-step bank in one
+       cycle
+     - the root write issues first, so the host's word is kept
+   * - host read and a write of the same word
+     - the access that issues first is served first
+   * - host access during a swap
+     - it uses the roles of the cycle in which it was accepted
+
+Registers
+---------
+
+The APB slave is APB3 with 32-bit registers at word addresses. Core
+registers live in the core clock domain. A write to one holds ``apb_pready``
+low until the core has taken it and a status snapshot taken after it has
+returned, so a read after a completed write sees its effect. An access to an
+unmapped address completes at once with ``apb_pslverr`` and has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 68
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW, core
+     - [0] ``ROOT``; [3:1] ``CHILD_EN``; [7:5] ``SPARE`` (read back, no
+       function; reserved for the child mask of the second stepping).
+       Other bits read 0. Reset 0.
+   * - 0x004
+     - ``CMD``
+     - W, core
+     - [0] ``SWAP``: request a bank swap; [1] ``CLEAR``: clear the sticky
+       status bits and the counters. Reads 0.
+   * - 0x008
+     - ``STATUS``
+     - R, core
+     - [0] ``SWAP_PENDING``; [1] ``ROLE`` (0: bank0 is this step);
+       [2] ``IDLE``; [3] ``UP_ERR``; [6:4] ``CHILD_ERR``; [7] ``EXP_SAT``;
+       [8] ``INF_NAN``. Bits 3 to 8 are sticky until ``CMD.CLEAR``.
+   * - 0x00C
+     - ``INF_NAN_COUNT``
+     - R, core
+     - particles with at least one infinite or NaN operand, 16 bits,
+       saturating
+   * - 0x010
+     - ``SAT_COUNT``
+     - R, core
+     - particles not posted because a field would pass 255, 16 bits,
+       saturating
+   * - 0x014
+     - ``RETRY_COUNT``
+     - R, core
+     - posts made, 16 bits, saturating
+   * - 0x018
+     - ``MERGE_COUNT``
+     - R, core
+     - particles merged, 16 bits, wrapping
+   * - 0x01C
+     - ``INFO``
+     - R, APB
+     - [3:0] ``NUM_LANES``; [15:8] version, 1
+
+Status registers are snapshots that the core sends continuously. A read
+returns a snapshot at most eight ``apb_pclk`` cycles old.
+
+Bank swap
+^^^^^^^^^
+
+``CMD.SWAP`` sets ``SWAP_PENDING``. While it is pending ``tgt_ready`` stays
+low. The roles swap in the first cycle in which the block is idle, and
+``SWAP_PENDING`` then clears and ``ROLE`` toggles. A second request while
+one is pending has no further effect. The block is idle (``STATUS.IDLE``)
+when no header is queued, no particle is open or in the accumulator
+pipeline, the local and pid FIFOs are empty, the merge has no particle in
+progress and its root write is done, and the retry queue holds no post or
+reservation (DR5).
+
+Resets
+------
+
+Each reset input drives two reset synchronizers, one in each clock domain:
+assertion is asynchronous, release takes two edges of that domain's clock.
+A reset clears its own domain, and the other domain's copy clears that
+domain's half of every handshake between the two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Clears the core domain: header queue, open particle, pipelines,
+       FIFO pointers (all FIFOs empty), merge, retry queue, uplink credit
+       count (0), ``CTRL`` (0), the bank role (bank0 is this step), status
+       and counters. The exponent banks keep their contents. After release
+       the block returns 256 credits on each child link. The particles in
+       flight are lost, and the board must reset the core domain of every
+       chip in the tree together (DR1) and rewrite every chip's this-step
+       bank before it restarts the step, because the role is back at
+       bank0. An APB access to a core register during the reset, and until
+       the first status snapshot after it, completes with ``apb_pslverr``
+       and no effect; ``INFO`` still reads.
+   * - ``apb_presetn`` alone
+     - Clears the APB domain and the core's half of the two handshakes. The
+       core keeps ``CTRL`` and runs on. An APB access cannot be made while
+       the reset is low; the first access after it completes normally once
+       the first snapshot has arrived (before that, core registers answer
+       with ``apb_pslverr``).
+   * - ``test_mode`` = 1
+     - the reset inputs drive every reset directly, bypassing the
+       synchronizers, for scan
+
+No port accepts a transfer while the logic behind it is in reset: the
+ready outputs (``tgt_ready``, ``lane_ready``, ``host_ready``) are low,
+``retry_valid``, ``up_valid``, ``host_rvalid`` and the credits are low, and
+flits on the child links are ignored.
+
+The minimum length of each reset is 40 ns, two ``apb_pclk`` periods and
+more than four ``clk`` periods. Every flip-flop and both handshake halves
+are cleared at assertion, so the reset need only be long enough to be seen
+at an edge of each clock: two ``apb_pclk`` periods guarantee that each of
+the four synchronizer copies takes at least one edge with its input low,
+whatever the phase between the clocks. After release, the core is ready in
+three ``clk`` cycles and the APB domain in three ``apb_pclk`` cycles; core
+registers answer once the first snapshot arrives, within eight
+``apb_pclk`` cycles.

@@ -1,0 +1,333 @@
+Force reduction node: plan
+==========================
+
+``frn`` is the force accumulation and reduction node of one accelerator
+chip. Force lanes deliver FP32 accelerations and potentials for the current
+target particle. We align them into 64-bit two's-complement fixed point with
+the particle's block exponent, sum them in four accumulators (x, y, z and
+potential) and queue the local partial as eight 32-bit flits. A merge adds
+the local partial to those of up to three child chips, one 32-bit half per
+cycle with a carry between halves, and sends the sum up a credit link. A
+second ring holds the block exponents, proposes the next step's exponent at
+the root, and posts particles whose sums overflowed on a retry port.
+
+Sixteen chips on a board form a tree. Fixed-point sums make the result exact
+and independent of arrival order, so every chip and every tree shape gives
+the same bits. The ports, registers and every rule that a testbench needs
+are in doc/interface.rst. The board's side of the contract is in
+doc/integration.rst, and the design review in doc/design_review.rst.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - target
+   * - core clock ``clk``
+     - 115 MHz (8.695 ns), slow corner 1.08 V, 125 C; hold also at the
+       fast corner
+   * - APB clock ``apb_pclk``
+     - 50 MHz, asynchronous to ``clk``
+   * - uncertainty
+     - setup 260 ps, hold 50 ps; 5% on-chip variation on cells and nets
+   * - throughput
+     - one interaction per lane per cycle: 690 million per second with six
+       lanes; one particle reduced every eight cycles
+   * - latency
+     - at most 11 cycles from the last flit of the latest child link to
+       the last flit of the sum on the uplink
+   * - size
+     - about 32,000 standard cells and seven SRAM macros
+   * - modes
+     - functional, and scan shift at 25 MHz with eight chains
+   * - outline
+     - 1.4 times as tall as wide, 46% starting utilization, fixed at RTL
+       freeze
+   * - static IR drop
+     - 3% per rail, and the grid within the technology LEF's current limits
+
+Main sizes
+----------
+
+**Lanes.** ``NUM_LANES`` (4 to 6) sets the throughput: ``L x 115`` million
+interactions per second. Alignment dominates the area (about 3,300 cells a
+lane), so the lane count is chosen at the first synthesis as the value whose
+count of logic cells comes nearest 32,000 (see Sizing below).
+
+**Guard bits.** Each accumulator adds at most seven operands a cycle (six
+lanes and the fed-back sum, in carry-save form), which needs 3 bits above
+the 64-bit word, and a particle may last up to 65,536 cycles, which needs
+16 more. With 19 guard bits the 83-bit accumulator cannot wrap inside a
+particle, so only the closing sum is tested and the outcome does not depend
+on the order of arrival (DR7).
+
+**Headroom.** A field ``E`` places 2^(E-127) at bit 61, which leaves two
+bits above a single operand below 2^(E-127). An operand of 2^(E-125) or more
+cannot be held and is flagged (DR2). The detector proposes ``E + (p - 60)``,
+so an unchanged force lands with its leading bit at bit 60 next step. That
+passes the base test (the sum fits in 64 bits) and also the second
+stepping's test (bits 63 to 61 agree).
+
+**FIFOs.** Each partial FIFO holds 256 flits, 32 particles. The pid FIFO
+beside the local partial holds 32 pids, so it never fills before the local
+FIFO does. Credits are per flit, 256 per link.
+
+**Exponent banks.** 512 pids of four 8-bit fields: two 512 x 32
+single-port banks, this step and next step, whose roles swap on command.
+
+**Retry queue.** Eight entries. An entry is reserved when a particle opens
+in the lanes and when the merge starts one, so the queue never has to take a
+post that it has no room for (DR6).
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 12
+
+   * - module
+     - function
+     - stages
+   * - ``frn_lane_ctrl``
+     - header queue (4) with exponent prefetch, lane ready, particle open
+       and close, close marker and particle information for the pack stage
+     - 1
+   * - ``frn_align`` (L x 4)
+     - FP32 to 64-bit fixed point: shift, round, negate, flags
+     - input register + 2
+   * - ``frn_acc`` (4)
+     - L-to-2 carry-save tree, then a one-cycle loop: 3:2, 83-bit add,
+       overflow test of the closing sum, clear on close
+     - 2 + loop
+   * - ``frn_pack``
+     - four sums to eight flits, two-particle skid buffer, pid push,
+       accumulator result to the retry unit
+     - 1
+   * - ``frn_fifo`` (4)
+     - one two-port 256 x 32 SRAM, pointers, credits for children, DOUT
+       captured at the macro
+     - SRAM + 1
+   * - ``frn_merge``
+     - four heads in lock step, 4:2 and 34-bit add per half, carry to the
+       high half, overflow test, pid FIFO, exponent read, root write
+     - 2
+   * - ``frn_lod``
+     - at the root, the next exponent per component from the final sum
+     - in merge
+   * - ``frn_uplink``
+     - output buffer (two-port 256 x 32), credit counter, output register
+     - SRAM + 1
+   * - ``frn_expo``
+     - two single-port 512 x 32 banks, role swap, arbitration of prefetch,
+       merge read, root write and host
+     - SRAM + 1
+   * - ``frn_retry``
+     - raised exponent word, eight-entry queue with reservations
+     - 1
+   * - ``frn_regs``, ``frn_cdc``
+     - APB slave, control and status, toggle handshakes between the clocks
+     - -
+   * - wrappers
+     - ``frn_sram_2p256x32``, ``frn_sram_1p512x32``, ``frn_icg``,
+       ``frn_sync``, ``frn_reset_sync``: kit cells and macros, one file each
+     - -
+
+Every chip processes the particles of a step in the same order, and the
+merge is positional: it takes flit ``k`` of the four FIFO heads in the same
+cycle. That is why each particle's pid travels beside the local partial in a
+32-entry flip-flop FIFO. The merge needs it for the exponent read, the root
+write and the retry post.
+
+The child path to the uplink, with no bypass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - event
+   * - 0
+     - last flit of the latest child on ``childN_data``
+   * - 1
+     - input register, SRAM write
+   * - 2
+     - FIFO not empty, read address
+   * - 3
+     - DOUT captured
+   * - 4
+     - merge stage 1 (4:2, add, carry)
+   * - 5
+     - merge stage 2 (overflow, detector input), output buffer write
+   * - 6
+     - output buffer read address
+   * - 7
+     - DOUT captured in the output register
+   * - 8
+     - ``up_valid`` and ``up_data`` carry the last flit
+
+That is 8 cycles against the limit of 11. The testbench measures it
+(``merge_latency``) over its workload.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - instance
+     - macro
+     - size (um)
+     - ports used
+   * - ``u_fifo_local``, ``u_fifo_child0`` .. ``2``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - A write, B read
+   * - ``u_uplink.u_buffer``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - A write, B read
+   * - ``u_expo.u_bank0``, ``u_bank1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - one port
+
+The seven macros take 640,800 um2. Their signal pins are on one long edge,
+on Metal2. Read access at the slow corner is 5.3 to 5.5 ns for the two-port
+and 6.4 to 6.7 ns for the single-port macro. With 0.26 ns uncertainty, 5%
+derate and the capture flop's setup, the single-port read leaves about
+1.2 ns for the clock and wire, so DOUT goes straight into flip-flops placed
+at the pin edge and nothing else happens in that cycle. Address and data
+hold at the SRAM pins reach about 1.0 ns at ordinary slews and 1.4 ns at the
+slowest (DR14), so the hold repair needs a margin there and we expect about
+700 hold cells. BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY`` high,
+and the byte masks to all ones.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``apb_pclk`` are asynchronous. Control crosses from APB to the
+core as a whole word with a request toggle, and the core answers with an
+acknowledge toggle inside its status snapshot, which crosses back the same
+way and runs continuously. Each toggle passes a two-stage synchronizer, and
+the data it qualifies is held stable while it crosses. Every path between
+the clocks, both ways, is bounded by a maximum delay of one core period
+(DR13), so a word's bits arrive within one destination cycle of each other.
+
+Each reset input drives a reset synchronizer in its own domain, and the AND
+of both inputs drives one in each domain for the two halves of the
+handshakes. In scan mode ``test_mode`` selects the raw inputs in place of
+the synchronized resets. What each reset does, and its minimum length of
+40 ns, is specified in doc/interface.rst.
+
+Clock gating uses ``sg13g2_slgcp_1`` behind ``frn_icg`` on every register
+group of eight or more flip-flops that has a load enable, with ``test_se``
+on the gate's test enable. The IHP fanout limit of 8 holds on clock nets, so
+the tree is built with leaves of at most 8 sinks, and of at most 6 near the
+accumulators' top bits, the merge control and the APB registers, where the
+second stepping adds flip-flops.
+
+Scan
+----
+
+Every flip-flop becomes an ``sg13g2_sdfrbp`` after the floorplan, and eight
+balanced chains (about 900 flip-flops each at six lanes) are stitched by
+location after global placement. A chain that changes clock gets a lockup
+latch, and no chain ends on a synchronizer's first stage. ``test_se`` is
+buffered as a tree within the fanout limit. The shift mode runs both clocks
+at 25 MHz with 10 ns on every port.
+
+Floorplan
+---------
+
+The outline is fixed at RTL freeze from 46% starting utilization, defined
+as the synthesized standard-cell area with scan flip-flops plus the macro
+area, over the core area, and a core 1.4 times as tall as it is wide. The
+planning estimate of 750,000 um2 of cells gives a core of about 1,470 by
+2,050 um. The keep-out for the chip's process monitor is 6% of the die,
+about 370 by 510 um, at the north-east corner. Rows are cut inside it
+before the power grid is built, and routing obstructions on Metal1 to
+Metal5 cover it (DR11).
+
+::
+
+                 north: test and APB pins
+   +--------------------------------------------+-------------------+
+   |  APB registers, CDC, retry queue           |  keep-out         |
+   |-------------------+------------------------|  (no cells, no    |
+   |  band pot         |  expo control, LOD     |  Metal1-Metal5)   |
+   |                   |  [ bank0 ]  [ bank1 ]  +-------------------+
+   |-------------------|     [ U  output buffer, pins down ]   host |
+ W |  band z           |     -- channel C: uplink register --  up   | E
+   |                   |     [ L  local FIFO, pins down     ]       |
+   |-- lane control ---|     -- channel B: merge, pid FIFO --       |
+   |  band y           |     [ C2 child FIFO, pins up       ]       |
+   |                   |     [ C1 child FIFO, pins down     ]       |
+   |-------------------|     -- channel A: child 0 and 1 ----       |
+   |  band x           |     [ C0 child FIFO, pins up       ]       |
+   |                   |     -- child link registers --------       |
+   +-----------------------------------------------------------------+
+                 south: child link pins under the column
+
+The datapath is sliced by component, not by lane. The west pins are ordered
+by component band (x, y, z and potential, south to north), each band holding
+all lanes' 32-bit fields of that component. Each band's aligners, carry-save
+tree and accumulator sit in the band, so the aligned bits stay inside it and
+only 64-bit sums leave. The five two-port SRAMs form a column flush with the
+east core edge, unrotated, with pairs flipped so that their pin edges face
+shared channels. Channels A and C are about 80 um tall. Channel B holds the
+ports of L and C2, the merge and the pid FIFO, about 44,000 um2 of cells, so
+it is 120 um tall (DR9). The exponent banks sit above U and below the
+keep-out, near the host pins.
+
+Power uses Metal1 followpins, TopMetal1 vertical straps (the block's supply
+pins, fed from the chip's TopMetal2), and Metal5 horizontal straps that
+cross the SRAMs' Metal4 supply pins and reinforce the rows. No strap enters
+the keep-out. IR drop is judged with feed points at an assumed 150 um pitch
+of the chip's TopMetal2 straps.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - budget
+     - figure
+   * - setup at slow_1p08V_125C
+     - 8.695 ns less 0.26 ns uncertainty, 5% derate on cells and nets
+   * - hold
+     - 0.05 ns uncertainty, at the slow, typical and fast corners
+   * - port delays (func)
+     - lanes, header and retry 3.1 ns; child links and uplink 4.4 ns; host
+       3.9 ns; APB 9 ns; test ports 3.1 ns
+   * - port delays (shift)
+     - 10 ns on every port against the 40 ns clock
+   * - drivers and loads
+     - sg13g2_buf_4 on inputs; 10 fF on outputs, 40 fF on child credits
+       and the uplink
+   * - crossings
+     - maximum delay 8.695 ns between ``clk`` and ``apb_pclk`` both ways
+       and on the reset inputs
+   * - layers
+     - signals Metal1 to Metal5; supply Metal5 and TopMetal1; nothing on
+       TopMetal2
+   * - fanout
+     - 8 on every net, clock nets included
+
+Every port register sits behind its port: the lane, child and host inputs
+are captured in the first register, and ``lane_ready``, ``tgt_ready``,
+``up_valid``, ``up_data`` and the credits come from flip-flops. An input at
+3.1 ns leaves 5.3 ns for the wire to its register.
+
+Sizing
+------
+
+The count at the first synthesis, logic cells only (buffers and ties
+aside), decides ``NUM_LANES``. The counts and the choice are recorded in
+runs/ and here once that synthesis has run.

@@ -278,15 +278,20 @@ The merge is positional. It starts a particle when the local partial's
 first flit is ready, every enabled child FIFO holds a flit, a retry entry
 can be reserved and the uplink buffer has room, and it then takes flit ``k``
 of every enabled head in the same cycle, waiting on any head that is empty.
-The child enables are sampled at flit 0 and held for the particle's eight
-flits (DR8). ``CTRL.CHILD_EN`` must change only while the block is idle.
+The child enables and ``CTRL.ROOT`` are sampled at flit 0 and held for the
+particle's eight flits (DR8). ``CTRL.CHILD_EN`` must change only while the
+block is idle and every child FIFO is empty. Clearing a bit does not empty
+its FIFO, so a child that is enabled again must start from an empty FIFO.
+``CTRL`` is 0 after a core reset, so every child is disabled and its flits
+are discarded and credited back until the board sets ``CHILD_EN``.
 
 Uplink
 ^^^^^^
 
 The block sends one flit per cycle while it holds a credit. Its credit
 count is 0 after a core reset, counts ``up_credit`` pulses and saturates at
-256. A credit that arrives at 256 is ignored and sets ``STATUS.UP_ERR``.
+256. A credit that arrives while the count is 256 is ignored and sets
+``STATUS.UP_ERR``, also when a flit leaves in the same cycle.
 
 The latency from the last flit of a particle on the latest child link to
 the last flit of its sum on ``up_data`` is at most 11 cycles when credits
@@ -327,9 +332,10 @@ Outcomes when requests meet:
    * - case
      - outcome
    * - host write to the this-step bank at pid ``P``, header of ``P``
-       queued and not yet open
-     - the header's particle aligns with the written word, whether its
-       prefetch issued before or after the write
+       queued, the write issuing before or in the cycle in which the
+       particle opens
+     - the particle aligns with the written word, whether its prefetch
+       issued before or after the write
    * - the same, with the particle of ``P`` already open
      - the open particle keeps its word; the board must not write a pid in
        flight
@@ -351,7 +357,10 @@ The APB slave is APB3 with 32-bit registers at word addresses. Core
 registers live in the core clock domain. A write to one holds ``apb_pready``
 low until the core has taken it and a status snapshot taken after it has
 returned, so a read after a completed write sees its effect. An access to an
-unmapped address completes at once with ``apb_pslverr`` and has no effect.
+unmapped address (any of ``apb_paddr[11:5]`` set, or an offset not in the
+table) completes at once with ``apb_pslverr`` and has no effect. A write to
+a read-only register completes at once with no effect and no error.
+``apb_prdata`` is 0 for writes and errors. Reads have no wait states.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +411,10 @@ unmapped address completes at once with ``apb_pslverr`` and has no effect.
      - [3:0] ``NUM_LANES``; [15:8] version, 1
 
 Status registers are snapshots that the core sends continuously. A read
-returns a snapshot at most eight ``apb_pclk`` cycles old.
+returns a snapshot at most eight ``apb_pclk`` cycles old. An event in the
+same cycle as ``CMD.CLEAR`` is counted after the clear, so it is not lost.
+A write to a core register that is still waiting when either reset is
+asserted ends with ``apb_pslverr``.
 
 Bank swap
 ^^^^^^^^^

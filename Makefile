@@ -1,0 +1,137 @@
+# frn: synthesis, floorplan and placement
+
+include tools/tools.mk
+
+BUILD := build/flow
+SIGNOFF_OUT := build/signoff
+DESIGN_JSON ?= design.json
+NUM_LANES ?=
+SDC := constraints/frn_func.sdc
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+comma := ,
+
+RTL_FILES = $(shell tclsh flow/design_files.tcl $(DESIGN_JSON) | awk '$$1 == "file" {print $$2}')
+CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+LAYOUT_ENV = FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC)
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(SDC)
+
+.PHONY: all synth floorplan place early eqcheck check-floorplan check-floorplan-faults ci-flow images \
+	feed-points model bench clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# A stage's stamp holds the checksums of its inputs and settings. It is rewritten only when they
+# change, so a stage reruns on a change of content and not of time.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# synthesis
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl flow/design_files.tcl $(SDC),NUM_LANES=$(NUM_LANES))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	tclsh flow/design_files.tcl $(DESIGN_JSON) > $(BUILD)/synth_files.txt
+	$(SYNTHESIZE) $(BUILD) $(BUILD)/synth_files.txt $(SDC) $(NUM_LANES) > $(BUILD)/synth.log 2>&1 \
+		|| { tail -20 $(BUILD)/synth.log; exit 1; }
+	tclsh flow/cell_count.tcl $(BUILD)/synth_cells.rpt > $(BUILD)/cell_count.rpt
+	cat $(BUILD)/cell_count.rpt
+
+synth: $(BUILD)/synth.v
+
+# floorplan, scan swap and power grid
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	$(call stamp,$(BUILD)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl,)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/floorplan.log || { echo "a constraint matches nothing"; exit 1; }
+	grep '^floorplan:' $(BUILD)/floorplan.log
+
+floorplan: $(BUILD)/floorplan.odb
+
+# placement, scan stitching and the placed checks
+$(BUILD)/place.stamp: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl,)
+
+$(BUILD)/placed.def: $(BUILD)/place.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/place.log flow/place.tcl > /dev/null \
+		|| { tail -30 $(BUILD)/place.log; exit 1; }
+	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/place.log || { echo "a constraint matches nothing"; exit 1; }
+	grep -E '^(place|scan|check):' $(BUILD)/place.log
+
+place: $(BUILD)/placed.def
+
+# sign-off's early checks on the placed design
+early: $(BUILD)/placed.def
+	$(SIGNOFF) run signoff/frn.toml --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/frn.early
+
+# placed netlist against the RTL
+# Where the reference has values that the RTL leaves open (a read past the end of an array, an
+# undriven net), the job lets such an x take any value, and the log names those places.
+EQ_DIR = $(BUILD)/eqcheck
+eqcheck: $(BUILD)/placed.def
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(SYNTH_REFERENCE) $(foreach f,$(RTL_FILES),$(abspath $(f))) $(if $(NUM_LANES),-G NUM_LANES=$(NUM_LANES)) \
+		$(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port test_so --findings $(EQ_DIR)/findings.txt \
+		-o $(EQ_DIR)/in/reference.v > $(EQ_DIR)/reference.log 2>&1
+	tclsh flow/drop_port.tcl $(BUILD)/placed.v test_so > $(EQ_DIR)/in/placed.v
+	cp -r $(BUILD)/stages $(EQ_DIR)/in/stages
+	if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/findings.txt; then x=dont_care; else x=free; fi; \
+	sed -e "s|'@LIB@'|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" -e "s|@GOLDEN_X@|$$x|" \
+		tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $$(readlink -f $(EQ_DIR)) && $(EQUIVALENCE) job.yaml > eqcheck.log 2>&1; status=$$?; \
+		tail -1 eqcheck.log; exit $$status
+
+# floorplan and scan targets, and proof that the check sees a fault
+check-floorplan: $(BUILD)/placed.def
+	CHECK_DEF=$(BUILD)/floorplan.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan.log 2>&1; \
+		status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/check_floorplan.log; exit $$status
+	CHECK_DEF=$(BUILD)/placed.def CHECK_STAGE=placed $(CHECK_FLOORPLAN) > $(BUILD)/check_placed.log 2>&1; \
+		status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/check_placed.log; exit $$status
+
+# Each case puts one fault into the placed design; the check must end in a FAIL line for it,
+# not in a crash.
+check-floorplan-faults: $(BUILD)/placed.def
+	@for case in tests/cases/floorplan_*.tcl; do \
+		FLOORPLAN_FAULT=$$case CHECK_DEF=$(BUILD)/placed.def CHECK_STAGE=placed \
+			$(CHECK_FLOORPLAN) > $(BUILD)/fault.log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL' $(BUILD)/fault.log; then \
+			echo "$$case: detected: $$(grep -m1 '^FAIL' $(BUILD)/fault.log)"; \
+		else echo "$$case: not detected (exit $$status)"; exit 1; fi; \
+	done
+
+ci-flow: place check-floorplan check-floorplan-faults eqcheck early
+
+# pictures of the placed design
+images: $(BUILD)/placed.def
+	mkdir -p $(BUILD)/images
+	FLOW_BUILD=$(BUILD) IMAGE_DIR=$(BUILD)/images QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/images.log flow/images.tcl > /dev/null
+	cat $(BUILD)/channels.rpt
+
+# [power] feed points for signoff/frn.toml
+feed-points: $(BUILD)/placed.def
+	@CHECK_DEF=$(BUILD)/placed.def FEED_POINTS=$(BUILD)/feed_points.toml \
+		$(OPENROAD) -no_init -no_splash -exit -threads 1 flow/feed_points.tcl > /dev/null
+	@cat $(BUILD)/feed_points.toml
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+bench:
+	$(SIGNOFF) run signoff/frn.toml --only lock,design,bench
+
+clean-flow:
+	rm -rf $(BUILD)

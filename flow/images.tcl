@@ -1,0 +1,129 @@
+# Pictures of the placed design and the density of the SRAM column's channels
+# FLOW_BUILD=DIR IMAGE_DIR=DIR QT_QPA_PLATFORM=offscreen openroad -exit flow/images.tcl
+
+source [file dirname [info script]]/settings.tcl
+set build $::env(FLOW_BUILD)
+set images $::env(IMAGE_DIR)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram_views/lef/$sram_2p.lef
+read_lef $sram_views/lef/$sram_1p.lef
+read_def $build/placed.def
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# global route estimate
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers 0.3
+global_route -allow_congestion -congestion_report_file $build/congestion.rpt
+
+# channels of the SRAM column: cell area over row area
+proc macro_box {pattern} {
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "^$pattern" [$inst getName]]} {
+            set box [$inst getBBox]
+            return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    error "no macro $pattern"
+}
+set core [$block getCoreArea]
+set child0 [macro_box {u_fifo_child0[./]}]
+set child1 [macro_box {u_fifo_child1[./]}]
+set child2 [macro_box {u_fifo_child2[./]}]
+set local [macro_box {u_fifo_local[./]}]
+set uplink [macro_box {u_uplink[./]}]
+set bank [macro_box {u_expo[./]u_bank0[./]}]
+set left [lindex $child0 0]
+set right [$core xMax]
+set channels [list \
+    "south strip" [list $left [$core yMin] $right [lindex $child0 1]] \
+    "channel A" [list $left [lindex $child0 3] $right [lindex $child1 1]] \
+    "channel B" [list $left [lindex $child2 3] $right [lindex $local 1]] \
+    "channel C" [list $left [lindex $local 3] $right [lindex $uplink 1]] \
+    "bank channel" [list $left [lindex $uplink 3] $right [lindex $bank 1]]]
+set report [open $build/channels.rpt w]
+puts $report [format "%-14s %10s %10s %12s %8s" channel height_um width_um cell_area_um2 density]
+dict for {name box} $channels {
+    lassign $box x1 y1 x2 y2
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set cell [$inst getBBox]
+        set dx [expr {min([$cell xMax], $x2) - max([$cell xMin], $x1)}]
+        set dy [expr {min([$cell yMax], $y2) - max([$cell yMin], $y1)}]
+        if {$dx > 0 && $dy > 0} { set area [expr {$area + double($dx) * $dy / $dbu / $dbu}] }
+    }
+    set box_area [expr {double($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]
+    puts $report [format "%-14s %10.1f %10.1f %12.0f %8.2f" $name [expr {double($y2 - $y1) / $dbu}] \
+        [expr {double($x2 - $x1) / $dbu}] $area [expr {$box_area > 0 ? $area / $box_area : 0}]]
+}
+close $report
+
+# density map: cell area over bin area in 10 um bins, macros grey, the keep-out dark red and the
+# global router's overflowing cells white
+proc write_png {file width height rows} {
+    set raw ""
+    foreach row $rows { append raw \x00 $row }
+    set fh [open $file wb]
+    puts -nonewline $fh "\x89PNG\r\n\x1a\n"
+    foreach {kind data} [list IHDR [binary format IIccccc $width $height 8 2 0 0 0] IDAT [zlib compress $raw] IEND ""] {
+        puts -nonewline $fh [binary format I [string length $data]]
+        puts -nonewline $fh $kind$data
+        puts -nonewline $fh [binary format I [zlib crc32 $kind$data]]
+    }
+    close $fh
+}
+set bin [expr {10 * $dbu}]
+set columns [expr {int(ceil(double([[$block getDieArea] xMax]) / $bin))}]
+set lines [expr {int(ceil(double([[$block getDieArea] yMax]) / $bin))}]
+array set density {}
+array set macro {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set is_macro [[$inst getMaster] isBlock]
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= ([$box xMax] - 1) / $bin} {incr i} {
+        for {set j [expr {[$box yMin] / $bin}]} {$j <= ([$box yMax] - 1) / $bin} {incr j} {
+            if {$is_macro} { set macro($i,$j) 1; continue }
+            set dx [expr {min([$box xMax], ($i + 1) * $bin) - max([$box xMin], $i * $bin)}]
+            set dy [expr {min([$box yMax], ($j + 1) * $bin) - max([$box yMin], $j * $bin)}]
+            set density($i,$j) [expr {([info exists density($i,$j)] ? $density($i,$j) : 0) + double($dx) * $dy / $bin / $bin}]
+        }
+    }
+}
+array set overflow {}
+set fh [open $build/congestion.rpt]
+foreach line [split [read $fh] \n] {
+    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\)} $line -> x y]} {
+        set overflow([expr {int($x * $dbu / $bin)}],[expr {int($y * $dbu / $bin)}]) 1
+    }
+}
+close $fh
+set keepout {}
+foreach blockage [$block getBlockages] { set b [$blockage getBBox]; set keepout [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] }
+set rows {}
+for {set j [expr {$lines - 1}]} {$j >= 0} {incr j -1} {
+    set row ""
+    for {set i 0} {$i < $columns} {incr i} {
+        set x [expr {($i + 0.5) * $bin}]
+        set y [expr {($j + 0.5) * $bin}]
+        if {[info exists overflow($i,$j)]} {
+            append row [binary format ccc 255 255 255]
+        } elseif {[info exists macro($i,$j)]} {
+            append row [binary format ccc 110 110 110]
+        } elseif {[llength $keepout] && $x > [lindex $keepout 0] && $y > [lindex $keepout 1]} {
+            append row [binary format ccc 90 20 20]
+        } else {
+            set d [expr {[info exists density($i,$j)] ? min(1.0, $density($i,$j)) : 0.0}]
+            append row [binary format ccc [expr {int(255 * $d)}] [expr {int(80 * (1 - abs(2 * $d - 1)))}] [expr {int(255 * (1 - $d))}]]
+        }
+    }
+    lappend rows $row
+}
+write_png $images/density.png $columns $lines $rows
+
+# layout picture
+save_image -resolution 2.0 $images/placed.png

@@ -1,0 +1,2 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+place_01,2026-12-23,ecd6417,placed,1.385,0.00,-0.683,290,,695053,32127

@@ -328,9 +328,26 @@ module frn_lane_ctrl #(
     end
   end
 
-  assign closed_pid = closed_pid_entry[closed_read];
-  assign closed_exp = closed_exp_entry[closed_read];
-  assign closed_too_long = closed_long_entry[closed_read];
+  // Read mux: the pointer never reaches 3, which reads entry 0 here rather than past the array
+  always_comb begin
+    case (closed_read)
+      2'd1: begin
+        closed_pid = closed_pid_entry[1];
+        closed_exp = closed_exp_entry[1];
+        closed_too_long = closed_long_entry[1];
+      end
+      2'd2: begin
+        closed_pid = closed_pid_entry[2];
+        closed_exp = closed_exp_entry[2];
+        closed_too_long = closed_long_entry[2];
+      end
+      default: begin
+        closed_pid = closed_pid_entry[0];
+        closed_exp = closed_exp_entry[0];
+        closed_too_long = closed_long_entry[0];
+      end
+    endcase
+  end
 
   // Interface checks
   assert property (@(posedge clk) disable iff (!rst_n) prefetch_word_valid == fetch_pending[1]);

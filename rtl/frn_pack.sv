@@ -77,12 +77,30 @@ module frn_pack (
   logic [255:0] head_sum;
 
   assign occupied = (count != 2'd0);
-  assign head_sum = entry_sum[read_entry];
+  // Read mux: the pointer never reaches 3, which reads entry 0 here rather than past the array
+  logic [8:0] head_pid;
+
+  always_comb begin
+    case (read_entry)
+      2'd1: begin
+        head_sum = entry_sum[1];
+        head_pid = entry_pid[1];
+      end
+      2'd2: begin
+        head_sum = entry_sum[2];
+        head_pid = entry_pid[2];
+      end
+      default: begin
+        head_sum = entry_sum[0];
+        head_pid = entry_pid[0];
+      end
+    endcase
+  end
 
   assign flit_valid = occupied && ((flit != 3'd0) || pid_ready);
   assign pid_valid = occupied && (flit == 3'd0) && flit_ready;
   assign flit_data = head_sum[32*flit +: 32];
-  assign pid_value = entry_pid[read_entry];
+  assign pid_value = head_pid;
 
   assign flit_fire = flit_valid && flit_ready;
   assign last_fire = flit_fire && (flit == 3'd7);

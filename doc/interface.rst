@@ -331,11 +331,11 @@ Outcomes when requests meet:
 
    * - case
      - outcome
-   * - host write to the this-step bank at pid ``P``, header of ``P``
-       queued, the write issuing before or in the cycle in which the
-       particle opens
+   * - host write to the this-step bank at pid ``P``, accepted before the
+       cycle in which the particle of ``P`` opens
      - the particle aligns with the written word, whether its prefetch
-       issued before or after the write
+       issued before or after the write. A particle does not open while a
+       write to its pid waits for the bank.
    * - the same, with the particle of ``P`` already open
      - the open particle keeps its word; the board must not write a pid in
        flight

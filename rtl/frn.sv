@@ -140,6 +140,7 @@ module frn #(
   logic [8:0]              prefetch_pid;
   logic                    prefetch_word_valid;
   logic [31:0]             prefetch_word;
+  logic                    host_write_waiting;
   logic                    host_write_valid;
   logic [8:0]              host_write_pid;
   logic [31:0]             host_write_word;
@@ -229,6 +230,7 @@ module frn #(
     .prefetch_pid        (prefetch_pid),
     .prefetch_word_valid (prefetch_word_valid),
     .prefetch_word       (prefetch_word),
+    .host_write_waiting  (host_write_waiting),
     .host_write_valid    (host_write_valid),
     .host_write_pid      (host_write_pid),
     .host_write_word     (host_write_word),
@@ -506,6 +508,7 @@ module frn #(
     .host_wdata          (host_wdata),
     .host_rvalid         (host_rvalid),
     .host_rdata          (host_rdata),
+    .host_write_waiting  (host_write_waiting),
     .host_write_valid    (host_write_valid),
     .host_write_pid      (host_write_pid),
     .host_write_word     (host_write_word)

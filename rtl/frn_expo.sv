@@ -44,6 +44,7 @@ module frn_expo (
   output logic [31:0] host_rdata,
 
   // host writes to the this-step bank, for queued headers
+  output logic        host_write_waiting,
   output logic        host_write_valid,
   output logic [8:0]  host_write_pid,
   output logic [31:0] host_write_word
@@ -172,6 +173,7 @@ module frn_expo (
   assign write_grant = |root_issue;
   assign held_issue  = |host_issue;
 
+  assign host_write_waiting = held_valid & held_we & (held_bank == role);
   assign host_write_valid = held_issue & held_we & (held_bank == role);
   assign host_write_pid   = held_pid;
   assign host_write_word  = held_data;

@@ -22,6 +22,7 @@ module frn_lane_ctrl #(
   output logic [8:0]           prefetch_pid,
   input  logic                 prefetch_word_valid,
   input  logic [31:0]          prefetch_word,
+  input  logic                 host_write_waiting,
   input  logic                 host_write_valid,
   input  logic [8:0]           host_write_pid,
   input  logic [31:0]          host_write_word,
@@ -152,6 +153,7 @@ module frn_lane_ctrl #(
   logic                 head_ready;
   logic                 room;
   logic                 open_now;
+  logic                 write_waits;
 
   assign lane_accept = lane_valid & lane_ready;
   assign finishing = lane_accept & lane_last;
@@ -159,7 +161,9 @@ module frn_lane_ctrl #(
 
   assign head_ready = header_used[head] && header_known[head];
   assign room = (outstanding != 2'(MAX_OUTSTANDING)) || drain;
-  assign open_now = head_ready && reserve_ok && room && (!particle_open || closing);
+  // A host write to this pid that still waits for the bank must reach the particle, so it holds the open
+  assign write_waits = host_write_waiting && (host_write_pid == header_pid[head]);
+  assign open_now = head_ready && !write_waits && reserve_ok && room && (!particle_open || closing);
   assign reserve = open_now;
 
   // Queue pointers and flags

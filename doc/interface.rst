@@ -2,7 +2,7 @@ Force reduction node: interface
 ===============================
 
 This document specifies what is seen at the ports and registers of ``frn``,
-fully enough to build a testbench from it. The plan (doc/plan.rst) explains
+fully enough to build a testbench from it. Force reduction node: plan explains
 the structure behind it. Where several requests can meet on one address or
 resource, the outcome is given here, or it is stated that the order is free.
 
@@ -238,7 +238,7 @@ reset until the block is ready. The exponent word of the pid is read from
 the this-step bank as soon as the header is queued. A header accepted in
 cycle ``h`` can open its particle five cycles later at the earliest, so for
 full rate the next header must be accepted at least five cycles before the
-current particle closes (see doc/integration.rst).
+current particle closes (integration document, section Steps and particles).
 
 Lanes
 ^^^^^

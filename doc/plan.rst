@@ -14,8 +14,9 @@ the root, and posts particles whose sums overflowed on a retry port.
 Sixteen chips on a board form a tree. Fixed-point sums make the result exact
 and independent of arrival order, so every chip and every tree shape gives
 the same bits. The ports, registers and every rule that a testbench needs
-are in doc/interface.rst. The board's side of the contract is in
-doc/integration.rst, and the design review in doc/design_review.rst.
+are in Force reduction node: interface. The board's side of the contract
+is in Force reduction node: integration, and the review of this plan in
+Force reduction node: design review.
 
 Targets
 -------
@@ -222,7 +223,7 @@ Each reset input drives a reset synchronizer in its own domain, and the AND
 of both inputs drives one in each domain for the two halves of the
 handshakes. In scan mode ``test_mode`` selects the raw inputs in place of
 the synchronized resets. What each reset does, and its minimum length of
-40 ns, is specified in doc/interface.rst.
+40 ns, is specified in the interface document, section Resets.
 
 Clock gating uses ``sg13g2_slgcp_1`` behind ``frn_icg`` on every register
 group of eight or more flip-flops that has a load enable, with ``test_se``

@@ -1,0 +1,216 @@
+Force reduction node: integration
+=================================
+
+``frn`` relies on the board for a few things it cannot do on its own: every
+chip must see the same particles in the same order with the same exponent
+words, and the credit links of the tree only work when all their ends start
+together. This document gives the board's side of that contract and what the
+chip needs to place and connect the block. The ports, registers and timing
+are specified in the interface document (Force reduction node: interface).
+
+Board contract
+--------------
+
+Steps and particles
+^^^^^^^^^^^^^^^^^^^
+
+The board sends the particles of a step to every chip in the same order,
+because the merge is positional. Each particle is a header on ``tgt_pid``
+followed by the lanes' transfers. A header accepted in cycle ``h`` can open
+its particle in cycle ``h + 5`` at the earliest, because its exponent word is
+read from the this-step bank first. For full rate the force unit must
+therefore have the next header accepted at least five cycles before the
+current particle closes. With the four-entry header queue it can send
+headers up to four particles ahead.
+
+``CTRL.ROOT`` is set on the root chip only. ``CTRL.CHILD_EN`` is static: it
+is written only while the block is idle (``STATUS.IDLE``) and every child
+FIFO is empty. A child whose bit is clear is not waited for, its operand
+reads as zero, and its flits are discarded and credited back. A child that
+is enabled again must start with an empty FIFO. ``CTRL`` is 0 after a core
+reset, so the board writes it again before every step that follows a reset.
+
+Exponent words and retries
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Block exponents are board state. The block reads its this-step bank but
+never writes it, so every chip aligns a particle with the word that the
+board put there.
+
+When a particle overflows, a chip posts its pid and a raised word on the
+retry port. A particle can be posted by several chips, and by the
+accumulator and the merge of one chip. The board handles retries as
+follows.
+
+#. It collects the posts of a pass from every chip.
+#. It waits until the last final sum of the pass has left the root and
+   every chip shows ``STATUS.IDLE``. A post can leave the retry port after
+   its particle's sum has left the root (``retry_ready`` may be low for a
+   while), so the final sum alone does not show that all posts are in.
+#. For each flagged pid it takes the fieldwise maximum of all posted words
+   and writes it into the this-step bank of every chip
+   (``host_addr[9]`` = 0).
+#. It discards the flagged particles' final sums and reissues those pids on
+   every chip, in the same order.
+
+The board writes the this-step word of a pid only while no particle of that
+pid is outstanding, that is, between the last final sum and posts of its
+previous issue and the header of the next one. A write that is still
+waiting for the bank when the header arrives is passed to the queued header,
+and the particle does not open before the write has issued. A write to a
+pid whose particle is already open is not seen by that particle, and the
+merge would read a different word from the one the lanes used (DR3).
+
+Bank swap
+^^^^^^^^^
+
+At the root the detector writes a proposal for every merged particle into
+the next-step bank. Between steps the board does the following.
+
+#. It lets the step finish, reissues included, until every chip shows
+   ``STATUS.IDLE``.
+#. It reads the root's next-step bank over the host port and writes it into
+   the next-step bank of every other chip. Any change of its own to the next
+   step's words goes in here too.
+#. It writes ``CMD.SWAP`` on every chip and waits until ``SWAP_PENDING``
+   clears and ``ROLE`` has toggled on all of them.
+#. It sends the next step's headers. A header sent earlier is held off,
+   because ``tgt_ready`` stays low while the swap is pending.
+
+The swap waits for the whole block to drain, the merge and root write
+included (DR5), so the detector never writes into a bank that has already
+changed role. A host access uses the roles of the cycle in which it was
+accepted, so the board should not write a bank between ``CMD.SWAP`` and the
+end of the swap.
+
+Core reset
+^^^^^^^^^^
+
+The credit links have no recovery of their own. If one chip's core is reset
+alone, it returns 256 fresh credits to children that may still hold theirs,
+so a child can count up to 512 and overrun the FIFO. Its uplink count starts
+from 0 while the parent's FIFO for it is empty, so the parent never returns
+a credit. Flits lost mid-particle also break the eight-flit framing (DR1).
+The board therefore resets the core domain of every chip in the tree
+together, and loses the step in flight.
+
+#. Assert ``rst_n`` on every chip at once, for at least the minimum length
+   below, and release them together.
+#. After release each chip returns 256 credits on each child link, one per
+   cycle, and its uplink count fills from the parent's credits.
+#. Write ``CTRL`` on every chip.
+#. The role bit is back at bank0 on every chip (``STATUS.ROLE`` = 0) while
+   the banks keep their contents, so after an odd number of swaps bank0
+   holds the wrong words. Rewrite the this-step bank of every chip with the
+   step's words. The root's next-step bank still holds proposals of the lost
+   step. The restarted step writes a proposal for every particle it merges,
+   so the board either lets the step run to its end or rewrites that bank.
+#. Drop the posts collected in the lost step. A swap that was pending is
+   lost with the reset and is requested again.
+#. Restart the step from its first particle on every chip.
+
+An APB reset alone leaves the core running and ``CTRL`` kept.
+
+Child failure (second stepping)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The second stepping adds a three-bit child mask in ``CTRL[7:5]``. The board
+sets a child's mask bit when that child fails, at any time and also in the
+middle of a particle. A newly set bit releases the merge's wait for that
+child at once and zeroes its operand from then on. Its FIFO is flushed, and
+its later flits are discarded and credited back. The particle that the merge
+was in is posted for retry with its exponent word unchanged, and the board
+discards its sum and reissues it as for any retry.
+
+Physical integration
+--------------------
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - edge
+     - ports
+     - count at six lanes
+   * - west
+     - force lanes, ``tgt_*``, ``retry_*``, ``clk``, ``rst_n`` (clock and
+       reset at the middle of the edge)
+     - 842
+   * - south
+     - child links 0 to 2 (``childN_valid``, ``childN_data``,
+       ``childN_credit``)
+     - 102
+   * - east
+     - uplink (``up_*``) and host port (``host_*``)
+     - 112
+   * - north
+     - APB (``apb_*``), ``apb_pclk``, ``apb_presetn``, ``test_mode``,
+       ``test_se``, ``test_si``, ``test_so``
+     - 101
+
+The lane ports take 131 pins a lane, so four lanes give 580 pins on the
+west edge. The west pins are grouped by component (x, y, z and potential,
+south to north), each group holding that component's field of every lane.
+
+The north-east corner, about 6% of the die, is a keep-out for the chip's
+process monitor. The block has no cells, no pins and no routing below
+TopMetal1 there.
+
+Clocks
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - clock
+     - functional
+     - notes
+   * - ``clk``
+     - 115 MHz (8.695 ns)
+     - core, every SRAM
+   * - ``apb_pclk``
+     - 50 MHz (20 ns)
+     - APB slave, asynchronous to ``clk``
+   * - both
+     - 25 MHz (40 ns) in scan shift
+     - ``test_se`` = 1
+
+Every path between the two clocks goes through the block's handshake
+synchronizers. The constraints bound each such path with a maximum delay of
+one ``clk`` period in both directions instead of a false path, and the chip
+should keep those bounds when it times the block in place.
+
+Resets
+^^^^^^
+
+``rst_n`` (core) and ``apb_presetn`` (APB) are active low. Assertion is
+asynchronous, and release passes a two-stage synchronizer in each domain.
+Each reset must stay low for at least 40 ns, which is two ``apb_pclk``
+periods and more than four ``clk`` periods, so that every synchronizer sees
+it at a clock edge. The core accepts its first header three ``clk`` cycles
+after release, and the core registers answer over APB within eight
+``apb_pclk`` cycles.
+
+Scan
+^^^^
+
+The block has eight scan chains of about 750 flip-flops each, on
+``test_si[7:0]`` and ``test_so[7:0]``. ``test_se`` selects shift and is also
+the test enable of every clock gate. ``test_mode`` = 1 drives every reset
+straight from its port, bypassing the synchronizers. Shift runs at 25 MHz on
+both clocks, and a lockup latch sits wherever a chain passes from one clock
+to the other. In functional use ``test_mode`` and ``test_se`` are tied low.
+
+Power
+^^^^^
+
+The block's supply pins are its vertical TopMetal1 straps. The chip feeds
+them from its own TopMetal2 straps, and the block's IR-drop analysis takes
+its feed points at an assumed 150 um pitch of those straps. The block has
+nothing on TopMetal2, which belongs to the chip. Inside the block, Metal5 straps and Metal1 followpins carry the
+supply to the rows and SRAMs. The block holds its static drop to 3% per rail,
+and the chip adds its own share on top.

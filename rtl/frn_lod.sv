@@ -28,8 +28,8 @@ module frn_lod (
   assign differs = {1'b0, detect_sum[62:0] ^ {63{detect_sum[63]}}};
 
   always_comb begin
-    found    = '{default: '{default: 1'b0}};
-    position = '{default: '{default: 6'd0}};
+    found    = '{default: 1'b0};
+    position = '{default: 6'd0};
     for (int node = 0; node < 64; node++) begin
       found[0][node] = differs[node];
     end

@@ -28,8 +28,12 @@ module frn_lod (
   assign differs = {1'b0, detect_sum[62:0] ^ {63{detect_sum[63]}}};
 
   always_comb begin
-    found    = '{default: 1'b0};
-    position = '{default: 6'd0};
+    for (int level = 0; level <= 6; level++) begin
+      for (int node = 0; node < 64; node++) begin
+        found[level][node] = 1'b0;
+        position[level][node] = 6'd0;
+      end
+    end
     for (int node = 0; node < 64; node++) begin
       found[0][node] = differs[node];
     end

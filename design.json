@@ -34,6 +34,7 @@
     "files": ["tb/frn_ref_pkg.sv", "tb/frn_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
       "+test=workload",

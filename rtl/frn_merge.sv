@@ -292,14 +292,17 @@ module frn_merge (
       excess        <= '0;
       results_ready <= 1'b0;
     end else begin
-      if (high_done) begin
-        flags[component] <= (sum_upper[1] != sum_upper[0]) | (sum_upper[0] != sum_data[31]);
-        if (sum_upper[1] != sum_upper[0]) begin
-          excess[2 * component +: 2] <= 2'd2;
-        end else if (sum_upper[0] != sum_data[31]) begin
-          excess[2 * component +: 2] <= 2'd1;
-        end else begin
-          excess[2 * component +: 2] <= 2'd0;
+      // One constant slice per component: a part-select at a variable offset was written as one bit by the RTL reader of sign-off's mutant runs
+      for (int slot = 0; slot < 4; slot++) begin
+        if (high_done && component == 2'(slot)) begin
+          flags[slot] <= (sum_upper[1] != sum_upper[0]) | (sum_upper[0] != sum_data[31]);
+          if (sum_upper[1] != sum_upper[0]) begin
+            excess[2 * slot +: 2] <= 2'd2;
+          end else if (sum_upper[0] != sum_data[31]) begin
+            excess[2 * slot +: 2] <= 2'd1;
+          end else begin
+            excess[2 * slot +: 2] <= 2'd0;
+          end
         end
       end
       if (high_done && component == 2'd3) begin

@@ -236,7 +236,7 @@ Scan
 ----
 
 Every flip-flop becomes an ``sg13g2_sdfrbp`` after the floorplan, and eight
-balanced chains (about 900 flip-flops each at six lanes) are stitched by
+balanced chains (about 900 flip-flops each at four lanes) are stitched by
 location after global placement. A chain that changes clock gets a lockup
 latch, and no chain ends on a synchronizer's first stage. ``test_se`` is
 buffered as a tree within the fanout limit. The shift mode runs both clocks
@@ -330,5 +330,30 @@ Sizing
 ------
 
 The count at the first synthesis, logic cells only (buffers and ties
-aside), decides ``NUM_LANES``. The counts and the choice are recorded in
-runs/ and here once that synthesis has run.
+aside), decides ``NUM_LANES``. The whole RTL was synthesized at each
+accepted lane count (run record synth_01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_LANES``
+     - logic cells
+     - flip-flops
+   * - 4
+     - 32,086
+     - 7,351
+   * - 5
+     - 35,618
+     - 7,984
+   * - 6
+     - 39,653
+     - 8,617
+
+Four lanes come nearest 32,000, so ``NUM_LANES`` is 4 and the block
+delivers 460 million interactions per second. A lane costs about 3,800
+logic cells, more than the 3,300 planned, mostly in the carry-save trees,
+because the kit has no full-adder cell.
+
+With four lanes the west edge carries 4 x 128 lane data pins, 12 lane
+handshake pins, 11 header pins, 43 retry pins, ``clk`` and ``rst_n``: 580
+pins, against 842 at six lanes.

@@ -77,11 +77,15 @@ Runs
        over 10 cycles; the same write swept across the cycle in which the
        particle opens, with another header's prefetch in the way; a write
        against the merge read and against the root write, timed from the read
-       latency of a calibration run; reads under traffic
+       latency of a calibration run; reads under traffic; a write still
+       waiting behind three prefetches when the particle could open, to its
+       own pid and to another pid, swept over 24 timings each
      -
      - one access a cycle on an idle block; the outcomes of the collision table
        of the specification (a write taken before the particle opens reaches
-       it, one taken in that cycle or later does not)
+       it, one taken in that cycle or later does not); a particle never opens
+       before a waiting write to its pid issues, and a waiting write to
+       another pid costs the lanes no cycle
    * - ``swap``
      - swap requested with a sum held back in the merge; a second request while
        pending; a core reset after one swap
@@ -92,10 +96,13 @@ Runs
      - the cases of tests/cases/operands.hex; 4.0, 8.0 and 2^20 at E = 127;
        sums that wrap in the accumulator and in the merge; a pid flagged by
        both; saturation; Inf and NaN; two lane orders; subnormals and ties;
-       CMD.CLEAR
+       closing sums with their top bit at 64 to 77 in every component, one
+       with flagged operands beside it, and a raise to exactly 255 and past
+       it; CMD.CLEAR
      - DR2, DR3, DR7, DR12
      - posts and sums against the hand-worked values of the case file; this-step
-       word unchanged; SAT_COUNT, EXP_SAT, INF_NAN_COUNT
+       word unchanged; SAT_COUNT, EXP_SAT, INF_NAN_COUNT; the raised word
+       ``E + q - 62`` worked out from the stimulus as well as by the model
    * - ``retry``
      - ``retry_ready`` held low with a flag on every particle, then released;
        the same with the children's partials delayed by 0 to 15 cycles, so the
@@ -112,11 +119,14 @@ Runs
        particle; flit and credit in one cycle; CHILD_ERR, UP_ERR
    * - ``core_reset``
      - a 40 ns core reset in mid-traffic with every input driven through it;
-       a long reset with APB accesses; a reset at idle
+       a long reset with APB accesses; 16 resets while the merge is inside a
+       particle, at each flit and then at random points with gaps on the
+       child links; a reset at idle
      - DR1
      - nothing accepted in reset; exactly 256 credits a child in one run; first
        header taken 3 cycles after release; registers answer within 14 APB
-       cycles; pslverr during reset; banks kept
+       cycles; pslverr during reset; banks kept; no uplink flit after a reset
+       until a new particle is merged, and the first sums right
    * - ``apb_reset``
      - unmapped addresses, all CTRL bits written, byte addresses; a 40 ns APB
        reset in mid-traffic; a write right after an APB reset
@@ -138,13 +148,14 @@ Runs
    * - ``model_cases``
      - one directed case for each counterexample of the protocol models
        (their cases 1 and 3 to 9): a core reset with credits partly spent, a
-       swap with a particle in the pid FIFO and a header offered while it is
-       pending, the retry queue with one entry left, host writes against a
+       swap with a particle in the pid FIFO whose children are late (all
+       three, then one) and a header offered while it is pending, the retry queue with one entry left, host writes against a
        prefetch, one cycle after an opening and while a particle could open,
        a core reset after an odd number of swaps
      - models, DR1, DR5, DR6
-     - as in the runs above; case 2 (the child mask) waits for the second
-       stepping
+     - as in the runs above; STATUS polled while the swap waits (pending,
+       ROLE unchanged, not idle); case 2 (the child mask) waits for the
+       second stepping
 
 Figures
 -------
@@ -179,4 +190,20 @@ Not covered
 The bench does not run a particle longer than 65,536 cycles (the too-long
 flag), ``test_mode`` or scan shift, or the second-stepping changes. A particle
 whose accumulator and merge raises both saturate is avoided, because the
-specification does not say whether SAT_COUNT counts it once or twice.
+specification does not say whether SAT_COUNT counts it once or twice. Closing
+sums reach bit 77 at most, since bits 78 to 80 take particles of 16,384 to
+65,535 cycles.
+
+Two mutants of the sign-off's control draw survive, and no test at the ports
+can catch them:
+
+* ``u_merge.taken`` without its reset. The merge takes nothing while the core
+  reset is low, so the register is cleared by the first clock edge of any
+  reset long enough to meet the specification. The core reset run asserts it
+  at every flit of a particle in the merge and sees no difference.
+* ``pid_available`` stuck at 0 in the merge's idle term. A pid enters the pid
+  FIFO together with flit 0 of its partial and leaves with it, so while a pid
+  waits its flit is in the local FIFO and the block is not idle anyway. Case 3
+  of ``model_cases`` holds a swap in exactly this state. With the local FIFO
+  term also removed from the block's idle, case 3 and the ``swap`` run fail
+  (a header is taken while the swap is pending).

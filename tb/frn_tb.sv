@@ -1739,6 +1739,66 @@ module frn_tb;
                      open_ready_edge[n + 1] - 1, particle_info[n + 1].word == new_word ? "new" : "old"));
     endtask
 
+    // Pid first is held open with first + 1 queued and fetched behind it. From base three more
+    // headers are offered back to back, so their prefetches hold the this-step bank, and a write
+    // of `target` is offered at base + write_offset with a read behind it, which is taken in the
+    // cycle in which the write issues. The hold ends at base + close_offset. `waited` tells
+    // whether the write was still waiting in the cycle in which first closed.
+    static task waiting_write_trial(input int close_offset, input int write_offset, input int first,
+                                    input logic [8:0] target, input logic [31:0] old_word,
+                                    input logic [31:0] new_word, output bit waited);
+      int base;
+      int n;
+      int write_edge;
+      int issue_edge;
+      int close_edge;
+      int open_edge;
+
+      for (int p = first; p < first + 6; p++)
+        load_word(p, old_word, '0);
+      host_wait();
+      n = plans.size();
+      stage_random(old_word, 2, 4);
+      lane_hold_last = '1;
+      submit_simple(first, 3'b000, no_children());
+      wait_until_opened(n, 200);
+      stage_marked();
+      submit_simple(first + 1, 3'b000, no_children());
+      cycles(12);
+      base = cycle + 4;
+      stage_zero();
+      for (int q = 0; q < 3; q++)
+        submit(first + 2 + q, 3'b000, 3'b000, no_children(), 1'b0, base + q);
+      host_results.delete();
+      host_write(1'b0, target, new_word, base + write_offset);
+      host_read(1'b0, first + 5, base + write_offset);
+      @(posedge clk);
+      while (cycle < base + close_offset - 1)
+        @(posedge clk);
+      lane_hold_last = '0;
+      wait_drained(500);
+
+      waited = 1'b0;
+      if (host_results.size() != 2 || !particle_close_edge.exists(n) || !open_ready_edge.exists(n + 1)) begin
+        fail("waiting-write trial did not run");
+        return;
+      end
+      write_edge = int'(host_results[0].accept_edge);
+      issue_edge = int'(host_results[1].accept_edge);
+      close_edge = particle_close_edge[n];
+      open_edge = open_ready_edge[n + 1];
+      waited = write_edge < close_edge && issue_edge > close_edge;
+      note($sformatf("write of pid %0d taken at %0d, issued at %0d; %0d closed at %0d, %0d opened at %0d",
+                     target, write_edge, issue_edge - 1, first, close_edge, first + 1, open_edge - 1));
+      if (target == first + 1) begin
+        if (write_edge < open_edge - 1 && open_edge < issue_edge + 1)
+          fail($sformatf("pid %0d opened %0d cycles before the write to its word issued", target, issue_edge + 1 - open_edge));
+      end else if (open_edge != close_edge + 1) begin
+        fail($sformatf("pid %0d opened %0d cycles after pid %0d closed, with a write to pid %0d waiting",
+                       first + 1, open_edge - close_edge, first, target));
+      end
+    endtask
+
     static task test_host();
       logic [31:0] old_word;
       logic [31:0] new_word;
@@ -1781,6 +1841,25 @@ module frn_tb;
       // particle even if it still waits for the bank; taken at or after it, it must not.
       for (int d = -3; d <= 5; d++)
         open_cycle_trial(d, 140 + 3 * (d + 3), old_word, new_word);
+
+      // A write that still waits for the bank when the particle could open, behind the
+      // prefetches of three headers: a write to that pid holds the opening, and a write to
+      // another pid must not cost the lanes a cycle.
+      for (int same = 1; same >= 0; same--) begin
+        int waited_trials;
+        bit waited;
+        string which;
+        waited_trials = 0;
+        for (int close_offset = 0; close_offset <= 5; close_offset++)
+          for (int write_offset = -1; write_offset <= 2; write_offset++) begin
+            waiting_write_trial(close_offset, write_offset, 170, same ? 9'd171 : 9'd175, old_word, new_word, waited);
+            waited_trials += waited;
+          end
+        which = same ? "the queued" : "another";
+        $display("write to %s pid waited at the close in %0d of 24 trials", which, waited_trials);
+        if (waited_trials == 0)
+          fail($sformatf("bench: no write to %s pid waited in the cycle of the close", which));
+      end
 
       // host write against the merge read of the same pid, at the root
       set_ctrl(1'b1, 3'b000, 3'b000);
@@ -2224,9 +2303,86 @@ module frn_tb;
         fail("bench: the overflow cases did not reach saturation and Inf/NaN as planned");
       check_registers();
 
+      far_overflow();
+      check_registers();
+
       // CMD.CLEAR
       clear_status();
       check_registers();
+    endtask
+
+    // 2^length_log transfers on each of four lanes, every component at e = E + 1 with an odd
+    // significand, so each aligned operand lies strictly between 2^62 and 2^63 and the closing
+    // sum has its top bit at q = 64 + length_log whatever the signs. With `flagged` lane 0 sends
+    // one more transfer that carries operands[c] in every component.
+    static function void stage_far(logic [31:0] word, int length_log, logic [3:0] sign, bit flagged,
+                                   logic [3:0][31:0] operands);
+      logic [31:0] value [4];
+      stage_clear();
+      for (int i = 0; i < LANES; i++) begin
+        for (int t = 0; t < (1 << length_log); t++) begin
+          for (int c = 0; c < 4; c++)
+            value[c] = (i < 4) ? fp32(sign[c], int'(field_of(word, c)) + 1, random_fraction() | 23'h1) : 32'h0;
+          stage_push(i, value[0], value[1], value[2], value[3], t == (1 << length_log) - 1 && !(flagged && i == 0));
+        end
+        if (flagged && i == 0)
+          stage_push(i, operands[0], operands[1], operands[2], operands[3], 1'b1);
+      end
+    endfunction
+
+    // Accumulator overflows with q from 64 to 77, so the raise E + q - 62 reaches E + 15
+    static task far_overflow();
+      logic [31:0] word;
+      logic [31:0] expected;
+      logic [3:0][31:0] operands;
+      int field;
+      int raised;
+      int flag_exp;
+
+      set_ctrl(1'b0, 3'b000, 3'b000);
+      for (int k = 0; k <= 13; k++) begin
+        word = random_word(90, 140);
+        load_word(60 + k, word, '0);
+        host_wait();
+        stage_far(word, k, 4'(random32()), 1'b0, '0);
+        submit_simple(60 + k, 3'b000, no_children());
+      end
+
+      // a flagged operand in the same field: e_max - 1 one below, equal to and above E + q - 62
+      word = random_word(90, 140);
+      load_word(80, word, '0);
+      host_wait();
+      for (int c = 0; c < 4; c++)
+        operands[c] = fp32(random_bit(), int'(field_of(word, c)) + 8 + c, random_fraction());
+      stage_far(word, 6, 4'(random32()), 1'b1, operands);
+      submit_simple(80, 3'b000, no_children());
+
+      // a potential raised to exactly 255, and one that would pass it
+      load_word(81, word_of(120, 121, 122, 250), '0);
+      load_word(82, word_of(120, 121, 122, 251), '0);
+      host_wait();
+      stage_far(this_word(81), 3, 4'b1010, 1'b0, '0);
+      submit_simple(81, 3'b000, no_children());
+      stage_far(this_word(82), 3, 4'b0101, 1'b0, '0);
+      submit_simple(82, 3'b000, no_children());
+      wait_drained(20000);
+
+      for (int k = 0; k <= 13; k++) begin
+        word = this_word(60 + k);
+        for (int c = 0; c < 4; c++)
+          expected[8*c +: 8] = 8'(int'(field_of(word, c)) + 2 + k);
+        expect_post(60 + k, expected, 1, $sformatf("closing sums with their top bit at %0d", 64 + k));
+      end
+      word = this_word(80);
+      for (int c = 0; c < 4; c++) begin
+        field = int'(field_of(word, c));
+        flag_exp = field + 8 + c;
+        raised = (flag_exp - 1 > field + 8) ? flag_exp - 1 : field + 8;
+        expected[8*c +: 8] = 8'(raised);
+      end
+      expect_post(80, expected, 1, "closing sums at bit 70 with a flagged operand");
+      expect_post(81, word_of(125, 126, 127, 255), 1, "potential raised to 255");
+      expect_no_post(82, "potential raised past 255");
     endtask
 
     // ------------------------------------------------------------------
@@ -2502,6 +2658,43 @@ module frn_tb;
       wait_registers(12);
       check_registers();
 
+      // A core reset while the merge is inside a particle: first at each flit of the second
+      // sum on the uplink, then at random points with gaps on the child links. Nothing may
+      // leave the uplink after the reset until a new particle is merged.
+      for (int trial = 0; trial < 16; trial++) begin
+        int flits;
+        int waited;
+        flits = trial % 8;
+        set_ctrl(1'b1, 3'b111, 3'b000);
+        child_gap = (trial < 8) ? 0 : 30;
+        for (int p = 0; p < 4; p++) begin
+          stage_random(this_word(300 + p), 2, 10);
+          submit_simple(300 + p, 3'b111, random_children(58));
+        end
+        waited = 0;
+        while ((sums_seen < 1 || up_flits.size() < flits) && waited < 1000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited >= 1000)
+          fail("the merge did not reach the point of the core reset");
+        if (trial >= 8)
+          cycles(random_range(0, 8));
+        core_reset(RESET_MIN_NS);
+        child_gap = 0;
+        cycles(40);
+        if (up_flits.size() != 0 || sums_seen != 0)
+          fail($sformatf("%0d uplink flits left after a core reset in mid-merge", 8 * sums_seen + up_flits.size()));
+        wait_registers(12);
+        set_ctrl(1'b1, 3'b111, 3'b000);
+        for (int p = 0; p < 2; p++) begin
+          stage_random(this_word(310 + p), 2, 10);
+          submit_simple(310 + p, 3'b111, random_children(58));
+        end
+        wait_drained(1000);
+      end
+      check_registers();
+
       // the reset at its minimum length with the block idle, then normal operation
       core_reset(RESET_MIN_NS);
       cycles(6);
@@ -2771,39 +2964,46 @@ module frn_tb;
       end
       wait_registers(12);
 
-      // 3: swap with the last particle still in the pid FIFO; 6: a header offered while it is pending
+      // 3: swap with the last particle still in the pid FIFO while all its children are late, then
+      // while child 2 alone is late; 6: a header offered while the swap is pending
       set_ctrl(1'b1, 3'b111, 3'b000);
-      load_range(0, 64, 118, 136);
-      n = plans.size();
-      for (int c = 0; c < 3; c++)
-        child_release[c] = 8 * (n + 5);
-      for (int p = 0; p < 6; p++) begin
-        stage_random(this_word(p), 3, 10);
-        submit_simple(p, 3'b111, random_children(58));
+      for (int late = 0; late < 2; late++) begin
+        bit old_role;
+        load_range(0, 64, 118, 136);
+        n = plans.size();
+        for (int c = (late == 0) ? 0 : 2; c < 3; c++)
+          child_release[c] = 8 * (n + 5);
+        for (int p = 0; p < 6; p++) begin
+          stage_random(this_word(p), 3, 10);
+          submit_simple(p, 3'b111, random_children(58));
+        end
+        wait_until_closed(n + 6, 1000);
+        wait_until_sums(n + 5, 1000);
+        old_role = model_role;
+        apb_write(CMD, 32'h1);
+        expect_header_blocked = 1'b1;
+        stage_random(this_word(40), 3, 10);
+        submit_simple(40, 3'b111, random_children(58));
+        for (int poll = 0; poll < 5; poll++) begin
+          cycles(20);
+          apb_read(STATUS, data);
+          if (!data[0] || data[1] != old_role || data[2])
+            fail($sformatf("case 3: STATUS %03h while the last particle waits for its children", data));
+        end
+        expect_header_blocked = 1'b0;
+        swap_requested = 1'b1;
+        for (int c = 0; c < 3; c++)
+          child_release[c] = 32'h7fff_ffff;
+        wait_drained(2000);
+        if (swap_requested)
+          fail("case 6: the header offered during the swap was never taken");
+        apb_read(STATUS, data);
+        if (data[0] || data[1] == old_role || data[1] != model_role)
+          fail($sformatf("case 6: STATUS %03h after the swap", data));
+        for (int p = 0; p < 6; p++)
+          read_back(1'b0, p);
+        host_wait();
       end
-      wait_until_closed(n + 6, 1000);
-      wait_until_sums(n + 5, 1000);
-      apb_write(CMD, 32'h1);
-      expect_header_blocked = 1'b1;
-      stage_random(this_word(40), 3, 10);
-      submit_simple(40, 3'b111, random_children(58));
-      cycles(100);
-      apb_read(STATUS, data);
-      if (!data[0])
-        fail("case 3: SWAP_PENDING cleared before the merge finished");
-      expect_header_blocked = 1'b0;
-      swap_requested = 1'b1;
-      for (int c = 0; c < 3; c++)
-        child_release[c] = 32'h7fff_ffff;
-      wait_drained(2000);
-      if (swap_requested)
-        fail("case 6: the header offered during the swap was never taken");
-      apb_read(STATUS, data);
-      if (data[0] || data[1] != model_role)
-        fail($sformatf("case 6: STATUS %03h after the swap", data));
-      for (int p = 0; p < 6; p++)
-        read_back(1'b0, p);
-      host_wait();
 
       // 4: the retry queue with one entry left, lanes and merge ready in one cycle
       set_ctrl(1'b0, 3'b001, 3'b000);

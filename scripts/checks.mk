@@ -1,0 +1,165 @@
+# Sign-off scripts for what the signoff command does not check, run on the final layout
+
+CHECKS = build/checks
+FINAL_DEF = $(BUILD)/final.def
+FINAL_NETLIST = $(BUILD)/final.v
+SCAN_REPORT = $(BUILD)/place.log
+SIGNOFF_RUN = $(SIGNOFF_OUT)/frn
+IR_DIR = $(SIGNOFF_RUN)/ir
+CLOCK_NETLIST = $(SIGNOFF_RUN)/layout/final.v
+CLOCK_SPEF_DIR = $(SIGNOFF_RUN)/parasitics
+CLOCK_MODES = func shift
+CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CHECK_THREADS = 4
+
+CELL_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+KIT_TECH_LEF = $(CELL_VIEWS)/lef/sg13g2_tech.lef
+STA = sta -no_init -no_splash -exit
+
+SIGNOFF_SCRIPTS = check-scan check-reset-x check-current check-clocks check-floorplan-final
+SIGNOFF_SCRIPT_FAULTS = check-scan-faults check-reset-x-faults check-current-faults check-clocks-faults
+
+.PHONY: signoff-scripts signoff-script-faults $(SIGNOFF_SCRIPTS) $(SIGNOFF_SCRIPT_FAULTS)
+
+# Every script runs, so one failure does not hide another.
+signoff-scripts:
+	@failed=""; for check in $(SIGNOFF_SCRIPTS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: FAIL$$failed"; exit 1; fi; \
+	echo "signoff-scripts: all passed"
+
+signoff-script-faults:
+	@failed=""; for check in $(SIGNOFF_SCRIPT_FAULTS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-script-faults: not caught by$$failed"; exit 1; fi; \
+	echo "signoff-script-faults: every fault caught"
+
+# A fault case passes when its check exits non-zero with a FAIL line, and not by a crash.
+define expect_failure
+if [ $$status -ne 0 ] && grep -q '^FAIL' $(1); then \
+	echo "$(2): caught: $$(grep -m1 '^FAIL' $(1))"; \
+else echo "$(2): NOT caught (exit $$status)"; tail -5 $(1); exit 1; fi
+endef
+
+# scan shift: cells from the kit's Liberty, the clock gate from tests/scan, SRAMs as empty boxes
+$(CHECKS)/models/cells.v: $(CELL_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+$(CHECKS)/models/macros.v: $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -lib $^; write_verilog -blackboxes -noattr $@"
+
+SCAN_MODELS = $(CHECKS)/models/cells.v $(CHECKS)/models/macros.v
+
+# $(call scan_shift,NETLIST,FOLDER) leaves the exit status in $status and the result in shift.log.
+# Filler cells are dropped, since they have no ports.
+define scan_shift
+rm -rf $(2) && mkdir -p $(2) \
+	&& grep -vE '^ *sg13g2_(fill|decap)_[0-9]+ [^ ]+ \(\);$$' $(1) > $(2)/netlist.v \
+	&& tclsh scripts/scan_lengths.tcl $(SCAN_REPORT) $(2)/netlist.v 8 > $(2)/plusargs 2> $(2)/shift.log \
+	&& verilator --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps --top-module frn_scan_tb \
+		-Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -Mdir $(2)/obj \
+		$(SCAN_MODELS) tests/scan/sg13g2_slgcp_1.v $(2)/netlist.v tests/scan/frn_scan_tb.sv > $(2)/build.log 2>&1 \
+	&& $(2)/obj/Vfrn_scan_tb +verilator+rand+reset+2 +verilator+seed+1 $$(cat $(2)/plusargs) >> $(2)/shift.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(2)/shift.log; then echo "FAIL scan: no simulation, see $(2)" >> $(2)/shift.log; fi
+endef
+
+check-scan: $(SCAN_MODELS)
+	@$(call scan_shift,$(FINAL_NETLIST),$(CHECKS)/scan); grep -E '^(ok|FAIL|scan:)' $(CHECKS)/scan/shift.log; exit $$status
+
+check-scan-faults: $(SCAN_MODELS)
+	@for fault in cut swap; do \
+		mkdir -p $(CHECKS) && tclsh tests/faults/scan_fault.tcl $$fault $(FINAL_NETLIST) $(CHECKS)/scan_$$fault.v || exit 1; \
+		$(call scan_shift,$(CHECKS)/scan_$$fault.v,$(CHECKS)/scan_$$fault); \
+		$(call expect_failure,$(CHECKS)/scan_$$fault/shift.log,scan $$fault); \
+	done
+
+# four-state simulation of the RTL after reset, with the kit's cell and SRAM models
+RESET_MODELS = $(CELL_VIEWS)/verilog/sg13g2_udp.v $(CELL_VIEWS)/verilog/sg13g2_stdcell.v \
+	$(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# $(call reset_x,RTL_FILES,FOLDER) leaves the exit status in $status and the result in sim.log
+define reset_x
+rm -rf $(2) && mkdir -p $(2) \
+	&& printf '%s\n' $(1) $(RESET_MODELS) tests/reset/frn_reset_x_tb.sv > $(2)/files.f \
+	&& $(if $(value four_state_sim),$(call four_state_sim,frn_reset_x_tb,$(2)/files.f) > $(2)/sim.log 2>&1, \
+		{ echo "FAIL reset: tools/tools.mk defines no four_state_sim" > $(2)/sim.log; false; }); \
+	status=$$?; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(2)/sim.log; then echo "FAIL reset: no simulation, see $(2)/sim.log" >> $(2)/sim.log; fi
+endef
+
+check-reset-x:
+	@$(call reset_x,$(RTL_FILES),$(CHECKS)/reset); grep -E '^(FAIL|reset:)' $(CHECKS)/reset/sim.log; exit $$status
+
+# The credit count of a child FIFO loses its reset, so the credit outputs stay unknown.
+RESET_FAULT_FILE = rtl/frn_fifo.sv
+RESET_FAULT_REGISTER = issued
+check-reset-x-faults:
+	@rm -rf $(CHECKS)/reset_fault_rtl && mkdir -p $(CHECKS)/reset_fault_rtl
+	@tclsh tests/faults/reset_lost.tcl $(RESET_FAULT_FILE) $(RESET_FAULT_REGISTER) \
+		$(CHECKS)/reset_fault_rtl/$(notdir $(RESET_FAULT_FILE))
+	@$(call reset_x,$(patsubst $(RESET_FAULT_FILE),$(CHECKS)/reset_fault_rtl/$(notdir $(RESET_FAULT_FILE)),$(RTL_FILES)),$(CHECKS)/reset_fault); \
+		$(call expect_failure,$(CHECKS)/reset_fault/sim.log,reset lost)
+
+# current density of the supply grid, from signoff's ir tables
+CHECK_CURRENT = LIMIT_LEF=$(KIT_TECH_LEF) $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_current.tcl
+
+check-current:
+	@mkdir -p $(CHECKS)
+	@CURRENT_DEF=$(FINAL_DEF) CURRENT_FILES="$(wildcard $(IR_DIR)/*.current.csv)" $(CHECK_CURRENT) \
+		> $(CHECKS)/current.log 2>&1; status=$$?; grep -E '^(ok|FAIL|current:|check_current)' $(CHECKS)/current.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS)/current.log; then \
+		echo "FAIL current: the check stopped: $$(grep -m1 -i error $(CHECKS)/current.log)"; fi; \
+	exit $$status
+
+check-current-faults:
+	@mkdir -p $(CHECKS)
+	@for case in pass over garbled; do \
+		CURRENT_DEF=tests/faults/current/grid.def CURRENT_FILES=tests/faults/current/$$case/VDD.current.csv \
+			$(CHECK_CURRENT) > $(CHECKS)/current_$$case.log 2>&1; status=$$?; \
+		if [ $$case = pass ]; then \
+			if [ $$status -eq 0 ]; then echo "current pass: passes"; else echo "current pass: FAILS"; exit 1; fi; \
+		else $(call expect_failure,$(CHECKS)/current_$$case.log,current $$case); fi; \
+	done
+
+# clock insertion delay, skew and clock-path slew, every mode at every corner
+# $(call clock_check,MODE,CORNER,SDC_FILES,LOG)
+clock_check = CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$(2).spef CLOCK_SDC="$(3)" \
+	CLOCK_MODE=$(1) CLOCK_CORNER=$(2) $(STA) scripts/check_clocks.tcl > $(4) 2>&1
+
+check-clocks:
+	@mkdir -p $(CHECKS)/clocks
+	@failed=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+		log=$(CHECKS)/clocks/$$mode.$$corner.log; \
+		$(call clock_check,$$mode,$$corner,constraints/frn_$$mode.sdc,$$log); status=$$?; \
+		grep -E '^(ok|FAIL|clocks:)' $$log; \
+		if [ $$status -ne 0 ]; then \
+			failed=1; grep -q '^FAIL' $$log || echo "FAIL clocks: $$mode $$corner stopped: $$(grep -m1 -i error $$log)"; \
+		fi; \
+	done; done; exit $$failed
+
+check-clocks-faults:
+	@mkdir -p $(CHECKS)/clocks
+	@$(call clock_check,func,typ_1p20V_25C,constraints/frn_func.sdc tests/faults/clock_slew_limit.sdc,$(CHECKS)/clocks/fault.log); \
+		status=$$?; $(call expect_failure,$(CHECKS)/clocks/fault.log,clock slew limit)
+
+# floorplan targets: utilization on the floorplan, the rest on the final layout
+# $(call floorplan_check,DEF,STAGE,LOG)
+floorplan_check = CHECK_DEF=$(1) CHECK_STAGE=$(2) $(CHECK_FLOORPLAN) > $(3) 2>&1; status=$$?; \
+	grep -E '^(ok|FAIL|check_floorplan)' $(3); \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(3); then echo "FAIL floorplan: the check stopped: $$(grep -m1 -i error $(3))"; fi
+
+check-floorplan-final:
+	@mkdir -p $(CHECKS)
+	@$(call floorplan_check,$(BUILD)/floorplan.def,floorplan,$(CHECKS)/floorplan.log); first=$$status; \
+	$(call floorplan_check,$(FINAL_DEF),placed,$(CHECKS)/floorplan_final.log); \
+	exit $$(( first || status ))

@@ -1,4 +1,4 @@
-# frn: synthesis, floorplan and placement
+# frn: synthesis, floorplan, placement, clock tree, routing and sign-off
 
 include tools/tools.mk
 
@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 DESIGN_JSON ?= design.json
 NUM_LANES ?=
 SDC := constraints/frn_func.sdc
+SHIFT_SDC := constraints/frn_shift.sdc
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
@@ -18,14 +19,15 @@ comma := ,
 
 RTL_FILES = $(shell tclsh flow/design_files.tcl $(DESIGN_JSON) | awk '$$1 == "file" {print $$2}')
 CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
-LAYOUT_ENV = FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC)
-FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(SDC)
+LAYOUT_ENV = FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HOOKS=$(LAYOUT_HOOKS)
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(SDC)
+ROUTED_COMMON = $(FLOW_COMMON) $(SHIFT_SDC) flow/modes.tcl flow/reports.tcl
 
-.PHONY: all synth floorplan place early eqcheck check-floorplan check-floorplan-faults ci-flow images \
-	feed-points model bench clean-flow FORCE
+.PHONY: ci ci-function all synth floorplan place cts route eco finish views early eqcheck check-floorplan check-floorplan-faults \
+	ci-flow images images-routed feed-points model bench signoff signoff-slack signoff-scripts clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: finish
 
 # A stage's stamp holds the checksums of its inputs and settings. It is rewritten only when they
 # change, so a stage reruns on a change of content and not of time.
@@ -71,6 +73,59 @@ $(BUILD)/placed.def: $(BUILD)/place.stamp
 	grep -E '^(place|scan|check):' $(BUILD)/place.log
 
 place: $(BUILD)/placed.def
+
+# clock trees, then setup and hold repair at the slow and fast corners
+$(BUILD)/cts.stamp: $(BUILD)/placed.def FORCE
+	$(call stamp,$(BUILD)/placed.odb $(ROUTED_COMMON) flow/cts.tcl flow/clock_nets.tcl,)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null \
+		|| { tail -30 $(BUILD)/cts.log; exit 1; }
+	grep -E '^(clock|cts):' $(BUILD)/cts.log
+
+cts: $(BUILD)/cts.odb
+
+# global route, repair on its wires, antennas and detailed route
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb $(ROUTED_COMMON) flow/route.tcl,)
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/route.log flow/route.tcl > /dev/null \
+		|| { tail -30 $(BUILD)/route.log; exit 1; }
+	grep -E '^(route|global_route):' $(BUILD)/route.log
+
+route: $(BUILD)/route.odb
+
+# timing ECO on the routed design
+$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(ROUTED_COMMON) flow/eco.tcl,)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null \
+		|| { tail -30 $(BUILD)/eco.log; exit 1; }
+	grep -E '^(routed|eco):' $(BUILD)/eco.log
+
+eco: $(BUILD)/eco.odb
+
+# fill, final checks, DEF, netlist, SPEF and GDS
+$(BUILD)/finish.stamp: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb $(ROUTED_COMMON) flow/finish.tcl,)
+
+$(BUILD)/final.gds: $(BUILD)/finish.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/finish.log flow/finish.tcl > /dev/null \
+		|| { tail -30 $(BUILD)/finish.log; exit 1; }
+	grep -E '^(clock|final|finish):' $(BUILD)/finish.log
+
+finish: $(BUILD)/final.gds
+
+# hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+VIEW_CORNERS := slow typ fast
+views: $(BUILD)/final.gds
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/views_$$corner.log flow/views.tcl > /dev/null \
+			|| { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	ls $(BUILD)/views
 
 # sign-off's early checks on the placed design
 early: $(BUILD)/placed.def
@@ -120,6 +175,13 @@ images: $(BUILD)/placed.def
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/images.log flow/images.tcl > /dev/null
 	cat $(BUILD)/channels.rpt
 
+# pictures of the routed design
+images-routed: $(BUILD)/final.gds
+	mkdir -p $(BUILD)/images
+	FLOW_BUILD=$(BUILD) IMAGE_DIR=$(BUILD)/images IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(BUILD)/images_routed.log flow/images.tcl > /dev/null
+	ls $(BUILD)/images/routed*.png
+
 # [power] feed points for signoff/frn.toml
 feed-points: $(BUILD)/placed.def
 	@CHECK_DEF=$(BUILD)/placed.def FEED_POINTS=$(BUILD)/feed_points.toml \
@@ -133,5 +195,39 @@ model:
 bench:
 	$(SIGNOFF) run signoff/frn.toml --only lock,design,bench
 
+# Whole sign-off from a clean build: every check, both modes, every corner, then the project's own
+# scripts. It takes about 95 minutes, most of them in DRC. RECORD=1 writes the figures to runs/signoff.csv.
+SIGNOFF_CORES ?= 8
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) finish
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/frn.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/frn $(if $(RECORD),--record) \
+		> $(SIGNOFF_OUT)/frn.log 2>&1; echo $$? > $(SIGNOFF_OUT)/frn.status; tail -60 $(SIGNOFF_OUT)/frn.log
+	$(MAKE) signoff-scripts; scripts=$$?; exit $$(( $$(cat $(SIGNOFF_OUT)/frn.status) || $$scripts ))
+
+# timing and electrical checks alone, between layouts
+signoff-slack: $(BUILD)/final.gds
+	$(SIGNOFF) run signoff/frn.toml --only slack,electrical --out $(SIGNOFF_OUT)/frn.slack
+
+# the project's own sign-off scripts: signoff-scripts and one target per check
+include scripts/checks.mk
+
 clean-flow:
 	rm -rf $(BUILD)
+
+# continuous integration: the README's test command. Function checks by sign-off (bench, coverage,
+# mutants), then the flow through placement with its stop checks, the floorplan and scan targets and
+# their fault cases, equivalence of the placed netlist and sign-off's early checks.
+CI_STEPS := ci-function place check-floorplan check-floorplan-faults eqcheck early
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "ci: $$step passed"; \
+		else fail=$$((fail + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+ci-function:
+	$(SIGNOFF) run signoff/frn.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci.function
+

@@ -36,26 +36,33 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline
+# outline, frozen; the computed core shows how far the netlist has moved from it
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($aspect_ratio * $core_width / $row_height) * $row_height}]
+set computed_width [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization / $aspect_ratio) / $site_width) * $site_width}]
+set computed_height [expr {ceil($aspect_ratio * $computed_width / $row_height) * $row_height}]
 set core_llx [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_lly [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
-set die_width [expr {$core_urx + $core_llx}]
-set die_height [expr {$core_ury + $core_lly}]
+if {abs($core_urx + $core_llx - $die_width) > 1e-6 || abs($core_ury + $core_lly - $die_height) > 1e-6} {
+    error "floorplan: core $core_width x $core_height with its margin does not fill the die $die_width x $die_height"
+}
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_llx $core_lly $core_urx $core_ury]
-source $platform/make_tracks.tcl
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch $track_pitch_x -y_offset 0.0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 puts [format "floorplan: cells %.0f um2 (scan flip-flops), macros %.0f um2, core %.0f um2" $cell_area $macro_area [expr {$core_width * $core_height}]]
-puts [format "floorplan: utilization %.1f %%, core %.2f x %.2f um, die %.2f x %.2f um" \
-    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_width $core_height $die_width $die_height]
+puts [format "floorplan: utilization %.1f %% against %.0f %%, core %.2f x %.2f um, die %.2f x %.2f um" \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $utilization}] \
+    $core_width $core_height $die_width $die_height]
+puts [format "floorplan: the netlist alone would give a core of %.2f x %.2f um" $computed_width $computed_height]
 
 # keep-out at the north-east corner, same shape as the die
 set keepout_width [expr {sqrt($keepout_share) * $die_width}]
@@ -113,7 +120,9 @@ foreach inst [dict values $macros] { $inst setPlacementStatus FIRM }
 dict for {role box} $macro_boxes { puts [format "floorplan: %-7s %8.2f %8.2f %8.2f %8.2f" $role {*}$box] }
 
 # rows: none under the macros, none in the keep-out
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 20.0
+# The single-port SRAMs' N-well reaches their side edges. Rows that stop 2 um short left 1.76 um of
+# P-well between it and the cells' N-well, under the 1.8 um of rule NW.b1, so they stop 4 um short.
+cut_rows -halo_width_x 4.0 -halo_width_y 2.0 -row_min_width 20.0
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= [dbu $keepout_lly] || [$box xMax] <= [dbu $keepout_llx]} continue

@@ -1,5 +1,5 @@
-# Pictures of the placed design and the density of the SRAM column's channels
-# FLOW_BUILD=DIR IMAGE_DIR=DIR QT_QPA_PLATFORM=offscreen openroad -exit flow/images.tcl
+# Pictures of the placed design and the density of the SRAM column's channels, or of the routed design
+# FLOW_BUILD=DIR IMAGE_DIR=DIR [IMAGE_STAGE=final] QT_QPA_PLATFORM=offscreen openroad -exit flow/images.tcl
 
 source [file dirname [info script]]/settings.tcl
 set build $::env(FLOW_BUILD)
@@ -10,6 +10,16 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram_views/lef/$sram_2p.lef
 read_lef $sram_views/lef/$sram_1p.lef
+
+# routed layout, in full and small for the README
+if {[info exists ::env(IMAGE_STAGE)] && $::env(IMAGE_STAGE) eq "final"} {
+    read_def $build/final.def
+    gui::set_display_controls "Instances/Physical/*" visible false
+    save_image -resolution 2.5 $images/routed.png
+    save_image -resolution 6.0 $images/routed_small.png
+    exit
+}
+
 read_def $build/placed.def
 
 set block [ord::get_db_block]

@@ -8,13 +8,21 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set scan_enable [$block findNet test_se]
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
+set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # global placement, timing-driven, ideal clocks
 global_placement -timing_driven -density $place_density -random_seed 1
 
 source [file dirname [info script]]/scan_stitch.tcl
+
+# A buffer at every port. buffer_ports leaves out inputs under case analysis, so the scan enable and
+# test mode get theirs by hand.
+buffer_ports
+foreach port {test_se test_mode} {
+    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port -net_name ${port}_port
+}
+keep_port_buffers
 
 # electrical repair, then setup
 estimate_parasitics -placement

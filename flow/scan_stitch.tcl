@@ -52,7 +52,8 @@ foreach inst [$block getInsts] {
 }
 
 # Order by domain, then in a serpentine over horizontal stripes, so that each chain covers one region
-# and the domains meet in at most one chain.
+# and the domains meet in at most one chain. The APB domain comes first: the last chain then ends in
+# the core domain, against whose clock the scan outputs are timed.
 set flop_count [llength $flops]
 set stripe [expr {int([[$block getDieArea] yMax] / (2 * $scan_chains))}]
 set keyed {}
@@ -61,7 +62,7 @@ foreach inst $flops {
     set row [expr {$y / $stripe}]
     set along [expr {$row % 2 ? -$x : $x}]
     set domain [dict get $domains [$inst getName]]
-    lappend keyed [list [expr {$domain eq "clk" ? 0 : 1}] $row $along $inst]
+    lappend keyed [list [expr {$domain eq "clk" ? 1 : 0}] $row $along $inst]
 }
 set ordered {}
 foreach entry [lsort -command {apply {{a b} {
@@ -71,6 +72,18 @@ foreach entry [lsort -command {apply {{a b} {
     }
     return 0
 }}} $keyed] { lappend ordered [lindex $entry 3] }
+
+# A synchronizer's first stage must feed its second stage alone, so it never stands before the lockup
+# latch where the domains meet: a later flip-flop of its domain takes that place.
+for {set last 0} {$last + 1 < $flop_count} {incr last} {
+    set here [dict get $domains [[lindex $ordered $last] getName]]
+    if {$here ne [dict get $domains [[lindex $ordered [expr {$last + 1}]] getName]]} break
+}
+if {$last + 1 < $flop_count} {
+    for {set i $last} {$i > 0 && [first_stage [lindex $ordered $i] $domains]} {incr i -1} {}
+    set ordered [concat [lrange $ordered 0 [expr {$i - 1}]] [lrange $ordered [expr {$i + 1}] $last] \
+        [list [lindex $ordered $i]] [lrange $ordered [expr {$last + 1}] end]]
+}
 
 set tie_high ""
 proc tie_high_net {} {

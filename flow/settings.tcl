@@ -1,9 +1,15 @@
 # Floorplan, grid and scan settings of frn
 
 # outline
+# The core and die are frozen at RTL freeze, from the synthesized area at 46 % utilization. The
+# floorplan still computes the utilization from the netlist and prints it against the target.
 set utilization 0.46
 set aspect_ratio 1.4
 set core_margin 20.0
+set core_width 1440.48
+set core_height 2018.52
+set die_width 1480.80
+set die_height 2063.88
 set keepout_share 0.06
 
 # SRAM column along the east core edge, south to north
@@ -38,8 +44,12 @@ set pin_layer_vertical_edge Metal3
 set pin_layer_horizontal_edge Metal4
 set west_bands {lane_ax lane_ay control lane_az lane_pot retry}
 
-# layers
+# layers and tracks
+# Tracks on the cells' grid (0.48 um sites, 0.42 um in 3.78 um rows) in place of the platform's,
+# which route in about a third of the time.
 set signal_layers Metal2-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set supply_pin_layer TopMetal1
 
@@ -64,5 +74,33 @@ set scan_enable_fanout 8
 
 # placement
 set place_density 0.62
+set port_buffer sg13g2_buf_4
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
+
+# clock tree
+# Every leaf takes at most six sinks rather than the eight that the fanout limit allows, so a
+# flip-flop added by an ECO can join any leaf.
+set clock_leaf_size 6
+set clock_leaf_buffer sg13g2_buf_2
+set max_fanout 8
+# registers that the ECOs are expected to touch: accumulator sums, merge control, APB registers
+set eco_leaf_registers {{^u_band\W+\d+\W+u_acc\.sum\W} {^u_merge\.} {^u_regs\.}}
+set clock_max_skew 0.15
+# Sign-off holds clock pins to 150 ps at the typical corner; the tree is built at the slow corner,
+# where the same edge is about 1.5 times slower.
+set clock_max_sink_slew 0.2
+
+# repair
+# Hold into the SRAMs' address and data pins needs about 0.1 ns beyond the flow's estimate to pass
+# on extracted wires.
+set hold_margin 0.1
+set setup_margin 0.05
+
+# routing
+set clock_layers Metal3-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+# plain fill only: the decap cells break the Metal1 spacing rule M1.b
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # first stages of frn_sync and frn_reset_sync, which must not end a chain
 set synchronizer_first_stage {(^|\.)stage1(\$|$)}

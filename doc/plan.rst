@@ -285,6 +285,31 @@ ports of L and C2, the merge and the pid FIFO, about 44,000 um2 of cells, so
 it is 120 um tall (DR9). The exponent banks sit above U and below the
 keep-out, near the host pins.
 
+**RTL freeze.** The RTL is ready to freeze, and the outline is fixed from
+the measured cell area at four lanes: 695,053 um2 of synthesized cells,
+with every flip-flop counted at its scan twin's area, plus 640,773 um2 of
+macros, over 46% (run record place_01). The clock tree, repairs and fill
+later bring the placed cells to 777,587 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core width x height
+     - 1440.48 x 2018.52 um (aspect 1.401)
+   * - die width x height
+     - 1480.80 x 2063.88 um (20 um margin each side)
+   * - die_area_um2
+     - 3,056,198
+   * - starting utilization
+     - 46.0%
+   * - keep-out
+     - 362.88 x 506.52 um at the north-east corner, 6.01% of the die
+
+From now on an RTL change needs a reason from a report, a review or a
+failing test.
+
 Power uses Metal1 followpins, TopMetal1 vertical straps (the block's supply
 pins, fed from the chip's TopMetal2), and Metal5 horizontal straps that
 cross the SRAMs' Metal4 supply pins and reinforce the rows. No strap enters

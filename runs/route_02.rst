@@ -86,6 +86,39 @@ all 14 passed::
      - 2.50 m
      - 2.61 m
 
+The whole run that followed (``make signoff RECORD=1``) took 80 minutes,
+78 of them in DRC, and recorded its figures in ``runs/signoff.csv``::
+
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed, 4670 s
+            note: density was not checked
+    SIGNOFF PASS frn: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The N-well halo cleared NW.b1. Power at the typical corner is 33.5 mW, the
+static drop 0.52 mV (0.04 %), and DRC and the router's checker leave no
+marker. Metal density was not checked, since the configuration asks for no
+fill.
+
 Port skew is now within 24 ps of its limit. The port buffers put a cell
 between each port and its register, and the tree's skew grew from 147 to
 181 ps, so the next change to the tree should bound it harder.
+
+Own scripts
+-----------
+
+``make signoff-scripts`` first stopped in the floorplan check on the routed
+DEF: it asked a routed wire for its shapes with a method that the database
+does not have. The check now walks each signal wire with the wire decoder,
+which also lets it look for signal segments inside the keep-out, and its
+scan tracer follows the hold repair's delay cells, which sit in some scan
+paths after routing. Two new fault cases (a signal wire in the keep-out, one
+on TopMetal1) are caught. On this layout all five scripts pass::
+
+    check-scan             8 chains, each pattern out after exactly its length
+    check-reset-x          12 control outputs, none unknown after reset
+    check-current          worst 0.174 of the limit
+    check-clocks           clk skew 0.285 / 0.176 / 0.132 ns (slow / typ / fast)
+    check-floorplan-final  0 failures
+    signoff-scripts: all passed

@@ -204,6 +204,7 @@ foreach layer [dict keys [dict get $pin_layers signal]] {
 expect {[dict keys [dict get $pin_layers supply]] eq $supply_pin_layer} "layers: supply pins on [dict keys [dict get $pin_layers supply]]"
 set on_chip_layer 0
 set above_signal 0
+set signal_in_keepout 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
@@ -213,14 +214,31 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} { incr above_signal }
+            # Walk the wire's paths: layers above Metal5, and segments that enter the keep-out
+            set decoder [odb::dbWireDecoder]
+            $decoder begin $wire
+            set previous {}
+            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                set layer [$decoder getLayer]
+                if {$layer ne "NULL" && [$layer getRoutingLevel] > 5} { incr above_signal }
+                if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                    set point [lrange [$decoder getPoint] 0 1]
+                    if {$previous eq {}} { set previous $point }
+                    lassign $previous x1 y1
+                    lassign $point x2 y2
+                    set segment [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+                    if {[overlaps $segment $keepout]} { incr signal_in_keepout }
+                    set previous $point
+                } elseif {$opcode < $odb::dbWireDecoder_POINT} {
+                    set previous {}
+                }
             }
         }
     }
 }
 expect {$on_chip_layer == 0} "layers: $on_chip_layer shapes on $chip_layer"
 expect {$above_signal == 0} "layers: $above_signal signal shapes above $top_signal_layer"
+expect {$signal_in_keepout == 0} "keep-out: $signal_in_keepout signal wire segments inside"
 
 if {$stage ne "placed"} {
     puts "check_floorplan: $failures failures"
@@ -239,8 +257,8 @@ proc scan_loads {net {inverted 0}} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD" || ($master eq $::lockup_latch && $pin eq "D")} {
             lappend found [list $iterm $inverted]
-        } elseif {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
-            set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master -> kind]} {
+            set out [[$inst findITerm [expr {$kind ne "inv" ? "X" : "Y"}]] getNet]
             if {$out ne "NULL"} { lappend found {*}[scan_loads $out [expr {$inverted + ($kind eq "inv")}]] }
         }
     }
@@ -250,8 +268,8 @@ proc reaches_port {net name {inverted 0}} {
     foreach bterm [$net getBTerms] { if {[$bterm getName] eq $name} { return [expr {$inverted % 2 == 0}] } }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
-            set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName] -> kind]} {
+            set out [[$inst findITerm [expr {$kind ne "inv" ? "X" : "Y"}]] getNet]
             if {$out ne "NULL" && [reaches_port $out $name [expr {$inverted + ($kind eq "inv")}]]} { return 1 }
         }
     }

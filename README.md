@@ -54,8 +54,8 @@ signoff-scripts`: scan shift, four-state reset, current density, clock
 skew and slew, floorplan and scan targets), each seen to fail on a planted
 fault.
 
-Open, and listed where a check reads them (`signoff/pending`, `tb/pending`;
-both are empty of rows for the base design now):
+Open (the second stepping stands in `signoff/pending`; there is no
+`tb/pending`, because no bench run fails):
 
 - The second stepping: ECO A (overflow when bits 63 to 61 and the guard
   bits disagree) and ECO B (child mask in `CTRL[7:5]`), with their patches

@@ -24,7 +24,7 @@ FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(SDC)
 ROUTED_COMMON = $(FLOW_COMMON) $(SHIFT_SDC) flow/modes.tcl flow/reports.tcl
 
 .PHONY: ci ci-function all synth floorplan place cts route eco finish views early equivalence check-floorplan check-floorplan-faults \
-	ci-flow images images-routed clock-figures eco-room feed-points model bench signoff signoff-step1 signoff-step2 signoff-slack signoff-scripts clean-flow ci-step2 FORCE
+	ci-flow images images-routed clock-figures eco-room feed-points model bench signoff signoff-step1 signoff-step2 signoff-release signoff-slack signoff-scripts clean-flow ci-step2 FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -189,31 +189,56 @@ model:
 bench:
 	$(SIGNOFF) run signoff/frn.toml --only lock,design,bench
 
-# Whole sign-off of both revisions from a clean build: step1 to GDS, its sign-off run, the second
-# stepping's ECO stages on the routed step1 database and their sign-off run, then the project's own
-# scripts on both layouts. Each sign-off run takes about 80 minutes, most of them in DRC.
-# RECORD=1 writes the figures to runs/signoff.csv.
-SIGNOFF_CORES ?= 8
-# $(call signoff_run,CONFIGURATION) leaves the verdict's exit status in build/signoff/NAME.status
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1) $(if $(RECORD),--record) \
-	> $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).status; tail -40 $(SIGNOFF_OUT)/$(1).log
+# Whole sign-off of both revisions from a clean build: step1 to GDS, the second stepping's ECO
+# stages on the routed step1 database, the two sign-off runs side by side (each about 100 minutes,
+# most of them in DRC), then the project's own scripts and the hand-off views with their check on
+# both layouts. RECORD=1 writes the figures to runs/signoff.csv.
+SIGNOFF_CORES ?= 7
+SIGNOFF_FLAGS = $(if $(RECORD),--record)
+# $(call signoff_run,CONFIGURATION,SUFFIX,FLAGS) runs into build/signoff/CONFIGURATION+SUFFIX and
+# leaves the verdict's exit status in its .status file
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)$(2) $(3) \
+	> $(SIGNOFF_OUT)/$(1)$(2).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1)$(2).status; tail -40 $(SIGNOFF_OUT)/$(1)$(2).log
 
 signoff:
-	$(MAKE) signoff-step1; first=$$?; $(MAKE) signoff-step2; second=$$?; exit $$(( first || second ))
+	rm -rf $(BUILD) $(STEP2) $(SIGNOFF_OUT)/frn $(SIGNOFF_OUT)/frn_eco
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) finish
+	$(MAKE) step2
+	{ $(call signoff_run,frn,,$(SIGNOFF_FLAGS)); } & { $(call signoff_run,frn_eco,,$(SIGNOFF_FLAGS)); } & wait
+	failed=0; \
+	for revision in step1 step2; do \
+		$(MAKE) signoff-scripts REVISION=$$revision || failed=1; \
+		$(MAKE) views REVISION=$$revision && $(MAKE) check-views REVISION=$$revision || failed=1; \
+	done; \
+	for name in frn frn_eco; do \
+		echo "$$name: $$(tail -1 $(SIGNOFF_OUT)/$$name.log)"; test "$$(cat $(SIGNOFF_OUT)/$$name.status)" = 0 || failed=1; \
+	done; \
+	exit $$failed
 
 # the base revision from a clean build: layout, sign-off run and own scripts
 signoff-step1:
 	rm -rf $(BUILD) $(STEP2)
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) finish
-	$(call signoff_run,frn)
+	$(call signoff_run,frn,,$(SIGNOFF_FLAGS))
 	$(MAKE) signoff-scripts; scripts=$$?; exit $$(( $$(cat $(SIGNOFF_OUT)/frn.status) || scripts ))
 
 # the second stepping on the step1 layout: ECO stages, sign-off run and own scripts
 signoff-step2: step2
 	mkdir -p $(SIGNOFF_OUT)
-	$(call signoff_run,frn_eco)
+	$(call signoff_run,frn_eco,,$(SIGNOFF_FLAGS))
 	$(MAKE) signoff-scripts REVISION=step2; scripts=$$?; exit $$(( $$(cat $(SIGNOFF_OUT)/frn_eco.status) || scripts ))
+
+# Release runs of both revisions on the layouts as they stand, into build/signoff/NAME.release. They
+# rebuild nothing, so they may start once make signoff has written both layouts.
+signoff-release:
+	@for file in $(BUILD)/final.gds $(STEP2)/flow/final.gds; do test -f $$file || { echo "no layout $$file"; exit 1; }; done
+	{ $(call signoff_run,frn,.release,--release); } & { $(call signoff_run,frn_eco,.release,--release); } & wait
+	@failed=0; for name in frn frn_eco; do \
+		echo "$$name release: $$(tail -1 $(SIGNOFF_OUT)/$$name.release.log)"; \
+		test "$$(cat $(SIGNOFF_OUT)/$$name.release.status)" = 0 || failed=1; \
+	done; exit $$failed
 
 # timing and electrical checks alone, between layouts
 signoff-slack: $(BUILD)/final.gds

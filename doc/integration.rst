@@ -302,12 +302,11 @@ and the timing and IR reports of the revision's sign-off run. The chip times
 the block in functional mode with ``constraints/frn_func.sdc`` and in scan
 shift with ``constraints/frn_shift.sdc``. The Liberty views are written
 without a driving cell on the clock ports, so the chip's own clock tree
-drives them. The ``clk`` pin reaches the block's clock tree root over about
-605 um of unbuffered wire (436 ohm and 62 fF at the slow corner), which the
-Liberty model holds only as pin capacitance, so the model's clock arrives
-about 10 to 12 ps later than flat timing of the layout reads, depending on
-the corner. The chip should allow that much on hold into and out of the
-block, or time the block flat. The crossings between ``clk`` and
+drives them. Each clock pin drives one ``sg13g2_buf_8`` placed 3 um inside
+the core beside the pin (``clk_port_buffer*`` and ``apb_pclk_port_buffer*``),
+so that the wire from the pin to the tree's root is inside the block and in
+the models' arcs; the models hold only that buffer's input as the clock
+pins' capacitance. The crossings between ``clk`` and
 ``apb_pclk`` are bounded by a
 maximum delay of one core period both ways (section Clocks), and the chip
 should keep that bound rather than declare the clocks false paths.

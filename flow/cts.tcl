@@ -15,6 +15,20 @@ clock_tree_synthesis -sink_clustering_size $clock_leaf_size -max_skew $clock_max
     -max_sink_slew $clock_max_sink_slew
 report_cts -out_file $build/cts.rpt
 
+# One buffer beside each clock pin, inside the core, kept through repair. It is common to every
+# register of its clock, so the tree's skew stays as built.
+set core [$block getCoreArea]
+foreach port {clk apb_pclk} {
+    set pin [[$block findBTerm $port] getBBox]
+    set inset [expr {int(round($clock_port_inset * [$block getDbUnitsPerMicron]))}]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset) / double([$block getDbUnitsPerMicron])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset) / double([$block getDbUnitsPerMicron])}]
+    set buffer [insert_buffer -net $port -buffer_cell $clock_port_buffer -location [list $x $y] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_port]
+    set_dont_touch $buffer
+    puts "clock: $port drives $clock_port_buffer [get_full_name $buffer] at $x $y"
+}
+
 # Port budgets count from the mean arrival at the registers, so the constraints are read again
 # with the tree in place.
 set ::clock_tree_built 1
@@ -26,7 +40,7 @@ set clock_nets_mend 1
 source [file dirname [info script]]/clock_nets.tcl
 
 # repair
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -131,7 +131,7 @@ set new_cell_margin [expr {max($setup_margin, min([dict get $timing_before func_
 # buffers and its cells their size before they are routed
 set held [hold_existing]
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $new_cell_margin -skip_cell_moves
 set existing [lock_existing_cells]
 detailed_placement

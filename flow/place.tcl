@@ -26,7 +26,7 @@ keep_port_buffers
 
 # electrical repair, then setup
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0

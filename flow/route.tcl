@@ -23,7 +23,7 @@ puts "route: global route without overflow"
 
 # repair on global routes
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion.rpt

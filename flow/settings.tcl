@@ -89,11 +89,22 @@ set max_fanout 8
 # registers that the ECOs are expected to touch: accumulator sums, merge control, APB registers
 set eco_leaf_registers {{^u_band\W+\d+\W+u_acc\.sum\W} {^u_merge\.} {^u_regs\.}}
 set clock_max_skew 0.15
+# Each clock port drives one buffer beside its pin, so that the wire from the pin to the tree's root
+# is driven inside the block: a timing model sees a clock pin only as a lumped capacitance, and
+# about 600 um of unbuffered wire from clk to the root left the slow model's clock 12 ps late.
+set clock_port_buffer sg13g2_buf_8
+set clock_port_inset 3.0
 # Sign-off holds clock pins to 150 ps at the typical corner; the tree is built at the slow corner,
 # where the same edge is about 1.5 times slower.
 set clock_max_sink_slew 0.2
 
 # repair
+# Sign-off extracts the slow corner with the rules' capacitance times 1.12, the flow with the
+# nominal rules, and an ECO's reroute adds a few percent to a net. Electrical repair keeps this
+# share of each capacitance and slew limit in hand: without it, a 1,700 um net from a flip-flop in
+# u_expo reached 301.7 fF against 300 after the second stepping's reroute.
+set cap_margin 15
+set slew_margin 10
 # Hold into the SRAMs' address and data pins needs about 0.1 ns beyond the flow's estimate to pass
 # on extracted wires.
 set hold_margin 0.1

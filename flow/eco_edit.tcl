@@ -797,6 +797,28 @@ proc hold_existing {{free {}}} {
     return $held
 }
 
+# Pins over a slew, capacitance or fanout limit at the first scene (func, slow), from the report
+# that report_check_types writes to path
+proc electrical_violations {path} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $path
+    set channel [open $path]
+    set pins {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    close $channel
+    return [lsort -unique $pins]
+}
+
+# Names of the nets on the given pins
+proc pin_nets {pins} {
+    set names {}
+    foreach pin $pins {
+        foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin]] { lappend names [get_full_name $net] }
+    }
+    return [lsort -unique $names]
+}
+
 # Existing logic cells on the paths that still miss setup or hold, worst paths first, at most limit
 proc failing_path_cells {limit} {
     set cells {}

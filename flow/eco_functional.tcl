@@ -153,6 +153,14 @@ for {set round 0} {$round < 3} {incr round} {
     detailed_route -output_drc $build/route_drc.rpt -verbose 0
 }
 
+# The reroute can take an existing net past a limit: a net of 1,500 um around the exponent banks
+# went from 210 to 360 fF when the router moved it to make room. Such nets are repaired with the
+# new logic; they get buffers, while their drivers and loads stay as they are.
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set over_limit [pin_nets [electrical_violations $build/route_drv.rpt]]
+foreach name $over_limit { dict set ::eco_touched $name 1 }
+puts "$eco: [llength $over_limit] nets over an electrical limit after routing"
+
 # Setup, hold and limits on extracted wires, on the new logic and the nets it touched first. Where
 # that leaves a miss, the existing cells on the failing paths may change too, within the budget.
 set held [hold_existing]
@@ -294,6 +302,8 @@ if {[llength $differ]} { lappend failures "[llength $differ] register, gate or m
 dict for {key slack} $timing_after {
     if {$slack < 0} { lappend failures [format "%s slack %.3f ns" $key $slack] }
 }
+set final_violations [electrical_violations $build/final_drv.rpt]
+if {[llength $final_violations]} { lappend failures "[llength $final_violations] pins over a slew, capacitance or fanout limit: [lrange $final_violations 0 4]" }
 foreach failure $failures { puts "$eco: FAIL $failure" }
 if {[llength $failures]} { error "$eco: [llength $failures] failures" }
 puts "$eco: final.odb, final.def, final.v, final.spef and final.gds written"

@@ -105,6 +105,8 @@ set clock_max_sink_slew 0.2
 # u_expo reached 301.7 fF against 300 after the second stepping's reroute.
 set cap_margin 15
 set slew_margin 10
+# capacitance scale of the flow's extraction rules: that of sign-off's slow corner
+set extraction_scale 1.12
 # Hold into the SRAMs' address and data pins needs about 0.1 ns beyond the flow's estimate to pass
 # on extracted wires.
 set hold_margin 0.1

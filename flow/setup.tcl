@@ -30,5 +30,34 @@ if {[llength $corners] > 1} {
     foreach library [corner_libraries $corners] { read_liberty $library }
 }
 
-# extraction rules of the kit, as sign-off uses them
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Extraction rules. The kit's rules are nominal, and sign-off times the slow corner with their
+# capacitance times 1.12 (the fast corner with 0.88). The flow extracts once for both corners, from
+# a run-time copy of the rules with every capacitance scaled by extraction_scale, so that setup
+# repair sees what sign-off sees. Hold at the fast corner then reads a few picoseconds better than
+# sign-off's; hold_margin covers that.
+proc scaled_extraction_rules {source target scale} {
+    set channel [open $source]
+    set lines {}
+    set resistance 0
+    set scaled 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*Metal\s+\d+\s+(\S+)} $line -> kind]} { set resistance [expr {$kind eq "RESOVER"}] }
+        # a pattern line: distance, coupling and fringe capacitance, resistance
+        set fields [regexp -all -inline {\S+} $line]
+        if {!$resistance && [llength $fields] == 4 && [string is double -strict [lindex $fields 0]]
+                && [string is double -strict [lindex $fields 3]]} {
+            lassign $fields distance coupling fringe wire_resistance
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $wire_resistance]
+            incr scaled
+        }
+        lappend lines $line
+    }
+    close $channel
+    if {!$scaled} { error "extraction rules: no capacitance pattern found in $source" }
+    set channel [open $target w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+}
+set kit_extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_rules $build/extraction_rules_x$extraction_scale.rules
+scaled_extraction_rules $kit_extraction_rules $extraction_rules $extraction_scale

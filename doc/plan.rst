@@ -238,9 +238,14 @@ The IHP fanout limit of 8 holds on clock nets. The plan first asked for
 leaves of 8 sinks, with 6 only near the accumulators' top bits, the merge
 control and the APB registers, where the second stepping adds flip-flops.
 The tree builder takes one cluster size for the whole clock, so the tree is
-built with at most 6 sinks on every leaf. We checked what that costs on the
-routed base of run route_03 (``make clock-figures``, and the sign-off power
-report at the typical corner on the workload bench):
+built with at most 6 sinks on every leaf. Each clock pin drives one
+``sg13g2_buf_8`` placed 3 um inside the core beside the pin, and the tree
+hangs below it, so that the wire from the pin to the tree's root (about 600
+um for ``clk``) is driven inside the block and lies in the timing models'
+arcs rather than on their clock pins (section Hand-off views). We checked
+what the leaf size costs on the routed base of run route_04 (``make
+clock-figures``, and the sign-off power report at the typical corner on the
+workload bench):
 
 .. list-table::
    :header-rows: 1
@@ -251,28 +256,28 @@ report at the typical corner on the workload bench):
    * - sinks of ``clk``, clock gates
      - 7,132 flip-flop and SRAM clock pins, 135 gates, 136 gated domains
    * - leaves as built, sinks per leaf
-     - 1,444 leaves (740 with 6 sinks, 247 with 5, 457 with 4 or fewer)
+     - 1,355 leaves (813 with 6 sinks, 286 with 5, 256 with 4 or fewer)
    * - fewest leaves, each domain filled to the cap
      - 1,243 at a cap of 6, 968 at a cap of 8
    * - buffers and inverters of ``clk``
-     - 1,988, of which 1,444 drive leaves
+     - 1,743 with the port buffer, of which 1,355 drive leaves
    * - levels
-     - 10 cells from the port to the deepest leaf
+     - 11 cells from the port to the deepest leaf, the port buffer included
    * - clock tree power
-     - 6.07 mW of 33.3 mW (18.2%) in the tree's cells; the flip-flops'
-       own clock-pin power (part of their 16.2 mW) is the same for any tree
+     - 7.21 mW of 34.17 mW (21.1%) by sign-off's clock figure; the
+       flip-flops' own clock-pin power is the same for any tree
 
-A cap of 8 would save at most 275 leaf buffers, about 14% of the tree, and
-roughly 0.8 mW (2.5% of the block) if power scales with the buffer count.
-It would not shorten the tree: 1,243 and 968 leaves both need four levels
-of fanout 8 above them, and the mean latency (1.40 ns at the slow corner)
-comes from those levels and from the clock gates, not from the leaf size.
-The skew of 0.50 ns comes from balancing 135 gated branches against the free
-ones. Of the 1,320 hold cells in the routed base, 567 sit in front of SRAM
-inputs, whose hold reaches 1.0 to 1.4 ns, 558 on scan paths into a
-flip-flop's scan input, 180 on functional data inputs and 15 elsewhere. So
-the cap does not set latency, skew or hold repair, and we keep the tree as
-built rather than spend a rebuild of the base on 2.5% of its power.
+A cap of 8 would save at most 387 leaf buffers (1,355 less 968), and
+roughly 1.6 mW (4.7% of the block) if power scales with the buffer count. It would not shorten the
+tree: 1,243 and 968 leaves both need four levels of fanout 8 above them,
+and the mean latency (1.83 ns at the slow corner) comes from those levels,
+the port buffer and the clock gates, not from the leaf size. The skew of
+0.25 ns comes from balancing 135 gated branches against the free ones. Of
+the 1,786 hold cells in the routed base, 603 sit in front of SRAM inputs,
+whose hold reaches 1.0 to 1.4 ns, 744 on scan paths into a flip-flop's scan
+input, 418 on functional data inputs and 21 elsewhere. So the cap does not
+set latency, skew or hold repair, and we keep the tree as built rather than
+spend area and skew on a small share of its power.
 
 Every leaf keeps 2 spare sinks below the fanout limit, and the leaves of
 the registers that the second stepping touches have more (see Second
@@ -281,11 +286,11 @@ stepping below).
 Sign-off holds the clock arrival at every register on a port path to its
 mean within 3% of the period or 500 ps, whichever is larger, for a block
 with macros: 0.5 ns for ``clk`` in functional mode, 0.6 ns for
-``apb_pclk`` and 1.2 ns in scan shift. The worst case is the host port's
-capture register ``u_expo.held_data[11]``, behind its clock gate on a leaf
-at the east edge, 0.398 ns after the mean at the slow corner (0.283 typical,
-0.218 fast) in route_03, which leaves 102 ps. The ``apb_pclk`` port
-registers lie within 11 ps of their mean.
+``apb_pclk`` and 1.2 ns in scan shift. The worst case is ``u_expo.held_pid[0]``, a host port
+register, 0.138 ns after the mean at the slow corner (0.072 typical, 0.053
+fast) in route_04, and 0.149 ns in eco_02, which leaves 351 ps. The
+``apb_pclk`` port registers lie within 13 ps of their mean. Run route_03,
+before the clock pins got their buffers, had 0.398 ns here.
 
 Scan
 ----
@@ -409,6 +414,16 @@ Budgets
        TopMetal2
    * - fanout
      - 8 on every net, clock nets included
+   * - wires
+     - the kit's extraction rules, capacitance times 1.12 at the slow
+       corner and 0.88 at the fast one, as sign-off extracts; the flow
+       extracts once with the slow corner's capacitance, so hold at the fast
+       corner reads better in the flow than at sign-off (14 ps on
+       route_04)
+   * - electrical repair
+     - 15% of each capacitance limit and 10% of each slew limit kept in
+       hand on estimated wires; after routing, a net over a limit gets
+       buffers
 
 Every port register sits behind its port: the lane, child and host inputs
 are captured in the first register, and ``lane_ready``, ``tgt_ready``,
@@ -508,19 +523,19 @@ Where the change lands
      - beside the merge control, beside each child FIFO's pointer
        registers in channels A and B, and in the retry queue
 
-Room for the change was measured on the frozen database (``make
+Room for the change was measured on the frozen database of route_04 (``make
 eco-room``): in the 60 um square around each register that the ECOs change
-there are at least 586 um2 of free rows (child FIFO pointers) and typically
-1,200 to 1,600 um2, enough for some 40 cells of average size next to every
-one of them.
+there are at least 416 um2 of free rows (in the retry queue; 580 um2 at the
+child FIFO pointers) and typically 1,200 to 1,700 um2, enough for some 40
+cells of average size next to nearly every one of them.
 
 The two new flip-flops hang on the clock leaves that drive their
 neighbours: ``u_merge.interrupted`` on a leaf of the merge's free-running
 registers and ``u_merge.interrupted_result`` on the leaf behind the merge's
 result clock gate, which has the same enable. Every leaf of the tree was
 built with at most 6 sinks (section Clock tree), and ``make clock-figures``
-counts 681 spare sinks on the 156 leaves of the merge's registers, at least
-2 on each. Each new flip-flop joins the scan chain of its nearest
+counts 611 spare sinks on the 150 leaves of the merge's registers in route_04,
+at least 2 on each. Each new flip-flop joins the scan chain of its nearest
 neighbour, between two of its flip-flops, so that chain grows by one or two
 and the others keep their lengths (in ``step2`` chain 5 holds 906 flip-flops, and the others 904, or 903 for chain 7, as in ``step1``).
 
@@ -531,6 +546,6 @@ Each ECO may move or resize at most 400 existing instances. The estimate
 before the stages were written was a few moved cells for ECO A, whose gates
 fit in the free rows beside the logic they replace, and some tens for ECO B,
 whose child FIFO logic sits in the narrower channels between SRAMs. What the
-stages measured is in run record eco_01: neither ECO moved or resized an
+stages measured is in run record eco_02: neither ECO moved or resized an
 existing instance. ECO A added 728 cells and removed 624, and ECO B added
-640 and removed 595, all in free rows.
+640 and removed 596, all in free rows.

@@ -4,3 +4,5 @@ route_01,2026-12-23,c1cb9f1,signoff,1.366,0.00,-0.259,0,26,776384,41183
 route_02,2026-12-24,b6909d6,signoff,1.276,0.00,0.105,0,0,777587,41387
 route_03,2026-12-24,3851bbc,signoff,1.415,0.00,0.113,0,0,778140,41531
 eco_01,2026-12-24,b3bb3c6,signoff,0.922,0.00,0.109,0,0,780638,41796
+route_04,2026-12-24,910e757,signoff,1.396,0.00,0.107,0,0,783008,41428
+eco_02,2026-12-24,910e757,signoff,1.244,0.00,0.104,0,0,786105,41745

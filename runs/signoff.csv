@@ -5,42 +5,42 @@ frn,bench_lanes,4
 frn,bench_merge_latency,8
 frn,bench_reduce_cycles,192
 frn,bench_reduce_particles,24
-frn,cell_area_um2,778140
+frn,cell_area_um2,783008
 frn,core_area_um2,2.90764e+06
 frn,die_area_um2,3.05619e+06
 frn,excepted_endpoints,222
 frn,exceptions,10
-frn,hold_slack_ns,0.113311
+frn,hold_slack_ns,0.107354
 frn,interaction_rate_mps,460.035
 frn,lane_rate,1
 frn,max_delays_ns,8.695
 frn,period_ns,8.695
-frn,power_mw,33.2985
+frn,power_mw,34.1709
 frn,reduction_cycles_per_particle,8
-frn,setup_slack_ns,1.41544
+frn,setup_slack_ns,1.39642
 frn,synth_cells,32277
 frn,timed_endpoints,44628
-frn,wire_length_um,2.62599e+06
+frn,wire_length_um,2.62534e+06
 frn_eco,bench_cycles,813
 frn_eco,bench_interactions,3252
 frn_eco,bench_lanes,4
 frn_eco,bench_merge_latency,8
 frn_eco,bench_reduce_cycles,192
 frn_eco,bench_reduce_particles,24
-frn_eco,cell_area_um2,780638
+frn_eco,cell_area_um2,786105
 frn_eco,core_area_um2,2.90764e+06
 frn_eco,die_area_um2,3.05619e+06
 frn_eco,eco_instances_touched,0
 frn_eco,excepted_endpoints,222
 frn_eco,exceptions,10
-frn_eco,hold_slack_ns,0.109368
+frn_eco,hold_slack_ns,0.103585
 frn_eco,interaction_rate_mps,460.035
 frn_eco,lane_rate,1
 frn_eco,max_delays_ns,8.695
 frn_eco,period_ns,8.695
-frn_eco,power_mw,33.3972
+frn_eco,power_mw,34.2819
 frn_eco,reduction_cycles_per_particle,8
-frn_eco,setup_slack_ns,0.921684
+frn_eco,setup_slack_ns,1.24395
 frn_eco,synth_cells,32325
 frn_eco,timed_endpoints,44640
-frn_eco,wire_length_um,2.72768e+06
+frn_eco,wire_length_um,2.72674e+06

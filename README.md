@@ -17,43 +17,45 @@ ECO A declares overflow when the top three bits of a sum disagree (two bits
 of headroom), and ECO B takes a failed child chip out of the sum through a
 child mask in `CTRL[7:5]`.
 
-![layout of the routed block, SRAM column on the east, keep-out at the north-east corner](runs/route_03_small.png)
+![layout of the routed block, SRAM column on the east, keep-out at the north-east corner](runs/route_04_small.png)
 
-**Status.** Both revisions give `SIGNOFF PASS`: `step1` in run route_03
-(the whole run, DRC with the kit's extra rules, in a clean clone of commit
-3851bbc; this is the frozen database of the second stepping), and `step2`
-in run eco_01 (the ECO stages of commit b3bb3c6 on that database, in the
-working checkout). Both configurations also passed `signoff run --release`
-(`frn` and `frn_eco`, 31 checks each, DRC without the extra rules as the
-command does at a release of this size). Release 1.0 is not made, because
-one of the project's own checks still fails: the hand-off views of both
-revisions are up to 1.7 ps over their bound at the slow corner
-(`signoff/pending`, row `views`, and the open items below). Every figure below comes from
-runs route_03 and eco_01.
+**Status.** Release 1.0 is commit 910e757 (tag `v1.0`); the commits after
+it change only documents and run records. Both revisions give `SIGNOFF
+PASS` from one `make signoff RECORD=1` in a clean clone of commit
+910e757, which rebuilt `step1` from the RTL (run route_04, the frozen
+database of the second stepping), cut `step2` from it by the ECO stages
+(run eco_02), ran the whole sign-off of `frn` and `frn_eco` (DRC with the
+kit's extra rules), and ran every own script and the hand-off views' check
+on both layouts; all passed. `signoff run --release` then passed on both
+configurations in the same clone (`make signoff-release`), with
+`signoff/pending` empty. Every figure below comes from runs route_04 and
+eco_02 of commit 910e757.
 
 ## Targets and results
 
-| target | specification | `step1` (route_03) | `step2` (eco_01) |
+| target | specification | `step1` (route_04) | `step2` (eco_02) |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow 1.08 V 125 C | setup +1.415 ns, TNS 0 | setup +0.922 ns, TNS 0 |
-| hold | 50 ps uncertainty, all corners, both modes | +0.113 ns worst (fast) | +0.109 ns worst (fast) |
+| core clock | 115 MHz (8.695 ns), slow 1.08 V 125 C | setup +1.396 ns, TNS 0 | setup +1.244 ns, TNS 0 |
+| hold | 50 ps uncertainty, all corners, both modes | +0.107 ns worst (fast) | +0.104 ns worst (fast) |
 | APB clock | 50 MHz, asynchronous | met; crossings bounded at 8.695 ns both ways | met |
-| scan shift | 25 MHz, 8 chains | setup +18.4 ns; 7 chains of 904 and 1 of 903, all shifted | chain 5 holds 906, all shifted |
+| scan shift | 25 MHz, 8 chains | setup +18.1 ns; 7 chains of 904 and 1 of 903, all shifted | chain 5 holds 906, all shifted |
 | throughput | six interactions per cycle, 690 M/s, at six lanes; four to six lanes accepted | 460 M/s at four lanes (lane rate 1.0): four lanes come nearest the 32,000-cell plan (synth_01) | 460 M/s |
 | reduction | one particle every 8 cycles | 8.0 cycles per particle | 8.0 |
 | merge latency | at most 11 cycles | 8 cycles | 8 cycles |
-| size | about 32,000 cells; at most 64,000 | 32,277 synthesized (30,765 logic cells), 41,531 placed | 32,325 synthesized, 41,796 placed |
+| size | about 32,000 cells; at most 64,000 | 32,277 synthesized (30,765 logic cells), 41,428 placed | 32,325 synthesized, 41,745 placed |
 | outline | die area 3,055,700 to 3,056,700 um2, aspect 1.4, 46% start | die 1480.80 x 2063.88 um, 3,056,194 um2; core 1440.48 x 2018.52 um, 46.0% | same outline |
 | keep-out | about 6% at the north-east corner, nothing below TopMetal1 | 362.88 x 506.52 um, 6.01%; no row within 1.92 um | unchanged |
-| port-register skew | sign-off's 0.5 ns (`clk`), 0.6 ns (`apb_pclk`), 1.2 ns (shift) | 0.398 ns worst (func and shift, slow) | 0.414 ns worst |
-| clock tree | IHP fanout limit 8 | 1,988 buffers on 1,444 leaves of at most 6 sinks; latency 1.40 ns, skew 0.50 ns | tree unchanged, 2 sinks added |
-| static IR drop | 3% per rail | 0.039% (0.47 mV), feed points at 150 um | 0.045% (0.55 mV) |
-| current density | within the technology LEF | worst 0.168 of a limit (Metal1 rail) | worst 0.207 of a limit |
-| metal density | no window over a maximum | Activ 35.2%, metals at most 31.5% (limits 65%, 75%) | Activ 35.3%, metals at most 31.5% |
-| power | (not a target) | 33.3 mW at typical on the workload, 6.4 mW in the clock tree | 33.4 mW |
+| port-register skew | sign-off's 0.5 ns (`clk`), 0.6 ns (`apb_pclk`), 1.2 ns (shift) | 0.138 ns worst (func and shift, slow) | 0.149 ns worst |
+| clock tree | IHP fanout limit 8 | a buffer at each clock pin, then 1,743 buffers on 1,355 leaves of at most 6 sinks; latency 1.83 ns, skew 0.25 ns | tree unchanged, 2 sinks added |
+| electrical | Liberty's slew, capacitance and fanout limits | worst capacitance 276.5 of 300 fF | worst 287.8 of 300 fF |
+| static IR drop | 3% per rail | 0.047% (0.56 mV), feed points at 150 um | 0.047% (0.57 mV) |
+| current density | within the technology LEF | worst 0.256 of a limit (Metal1 rail) | worst 0.270 of a limit |
+| metal density | no window over a maximum | Activ 35.3%, metals at most 31.5% (limits 65%, 75%) | Activ 35.3%, metals at most 31.6% |
+| power | (not a target) | 34.2 mW at typical on the workload, 7.2 mW by sign-off's clock figure | 34.3 mW |
 | DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
 | ECO budget | at most 400 existing instances moved or resized per ECO | | ECO A 0, ECO B 0 |
-| coverage | 90% lines and branches | 99.75% lines, 98.63% branches | 99.75%, 98.6% |
+| hand-off views | the plan's bound of 10 ps on an optimistic model figure | at most +2.2 ps (slow), +1.9 (typical), +1.4 (fast) | the same |
+| coverage | 90% lines and branches | 99.75% lines, 98.63% branches | 99.75%, 98.63% |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; both survivors proved invisible at the ports | 30 of 30, 19 of 20; the survivor proved invisible too |
 
 ## What is closed and what is open
@@ -64,43 +66,43 @@ models; the RTL and testbench of `step1`, frozen; the second stepping's
 patches in `eco/` (RTL, reference model, testbench) and its ECO stages on the
 routed `step1` database, proved equivalent to the patched RTL; constraints
 for both modes; the flow from synthesis to GDS; the whole sign-off of both
-revisions; the project's own scripts on both layouts (scan shift, four-state
+revisions from one `make signoff` in a clean checkout, and their release
+runs; the project's own scripts on both layouts (scan shift, four-state
 reset, current density, clock slew, floorplan and keep-out targets, metal
 density), each seen to fail on a planted fault and registered with the
 sign-off run; proofs that the two surviving mutants cannot be seen at the
-ports; hand-off views for each revision, built by make, and a check that
-compares them with the layout (it fails, see below). `signoff/pending` holds
-that one row.
+ports; hand-off views for each revision, built by make, and their check
+against the layout, which passes at every corner and is seen to fail on
+four damaged views. `signoff/pending` is empty.
 
 Open, and weaknesses found on the way:
 
-- `make signoff` rebuilds both revisions in one command, but it has not yet
-  been run end to end in a clean checkout: `step1` was built and signed off
-  by `make signoff-step1 RECORD=1` in a clean clone of commit 3851bbc, and
-  `step2` was built on that database in the working checkout (commit
-  b3bb3c6, ECO stages unchanged since) and signed off there.
-- The hand-off views of both revisions fail their own check at the slow
-  corner (`signoff/pending`, row `views`): the `clk` pin reaches the clock
-  tree's root buffer over about 605 um of unbuffered wire, which flat timing
-  sees as resistance and the Liberty model only as pin capacitance, so the
-  model's clock arrives about 11.8 ps late and input setup and earliest
-  clock-to-output are up to 11.7 ps optimistic against the plan's bound of
-  10 ps. The typical and fast corners pass with little room (+9.7 and +9.2
-  ps). The fix, a buffer or the tree's root next to the `clk` pin, changes
-  the frozen layout, so release 1.0 is not made.
 - The ECO stages leave the clock tree's cells, places and sinks as they
   were, which is what sign-off's frozen check compares, but the detailed
-  router reroutes some clock wires to make room (12 nets in ECO A, 14 in
-  ECO B), shifting a clock arrival by up to 51.6 ps (run record eco_01).
-- `step2` loses 0.49 ns of setup against `step1` (+0.922 against +1.415
-  ns) on a path from `u_regs.ctrl[1]` through ECO B's enable logic to the
-  local FIFO's read pointer, and 4% more wire: the legalizer put some new
-  cells up to 274 um from where they were aimed. The ECO stage's own timing
-  read +1.413 ns on the same layout, so its extraction misses part of the
-  new wires.
-- Port-register skew leaves 102 ps (`step1`) and 86 ps (`step2`) against
-  sign-off's 0.5 ns at the slow corner, set by the host port's capture
-  register behind its clock gate.
+  router reroutes some clock wires to make room (10 nets in ECO A, 28 in
+  ECO B), shifting a clock arrival at a sink by up to 50.3 ps (run record
+  eco_02). Holding the clock nets as special wires left the router unable to
+  reach new cells' pins in an earlier attempt, so it was dropped.
+- `step2` loses 0.15 ns of setup against `step1` on a path from
+  `u_regs.ctrl[3]` through ECO B's logic to `u_retry.used[3]`; the
+  legalizer puts some new cells far from where they were aimed, because the
+  rows next to the changed logic are full and existing cells stay locked.
+  The ECO stage's own timing reads +1.388 ns on that layout, 0.14 ns
+  more than sign-off; before the flow extracted with sign-off's slow-corner
+  capacitance the gap was 0.49 ns (run record eco_01).
+- Flip-flops and small gates whose nets cross the row of exponent SRAM
+  banks drive 1,500 to 1,700 um of wire: the worst reaches 276.5 fF in
+  `step1` and 287.8 fF in `step2` against the cells' 300 fF limit at the slow
+  corner. The electrical repair's 15% margin acts on estimated wires, which
+  do not see the detour around the banks; after routing only a broken limit
+  is repaired. The ECO stages repair any net that their reroute takes past a
+  limit (one in ECO A) and fail on any left.
+- The flow extracts once with the slow corner's capacitance, so its hold at
+  the fast corner reads 14 ps better than sign-off's on `step1` (+0.121 ns in
+  the flow, +0.107 ns at sign-off); the hold margin of 0.1 ns covers it.
+- The clock-pin buffers and the new placement raised the routed base's hold
+  cells from 1,320 (route_03) to 1,786, 418 of them on functional data
+  inputs; the cause was not analysed.
 - The mutant proofs cover the merge (and, for the idle term, the packer and
   local FIFO) of both revisions; the child FIFOs' mask and drain of ECO B
   lie outside them and are covered by the step2 bench only.
@@ -108,11 +110,12 @@ Open, and weaknesses found on the way:
   rules of the board, which no block test can show.
 - The equivalence job lets X values of the reference be free (`golden_x:
   dont_care`) where its findings list them.
-- The protocol models (`make model`, 3.4 minutes, run again on the final
-  checkout) model the mask of the second stepping as a release of the merge
-  and a flush, not the one-flit-a-cycle drain that ECO B builds; the drain is
-  covered by the step2 bench only.
+- The protocol models (`make model`, outside CI) model the mask of the
+  second stepping as a release of the merge and a flush, not the
+  one-flit-a-cycle drain that ECO B builds; the drain is covered by the
+  step2 bench only.
 
+## Layout of the repository
 ## Layout of the repository
 
 | folder | contents |
@@ -139,7 +142,7 @@ project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 that they are installed.
 
 - Test command (what CI runs): `make ci`
-- Both revisions from a clean build, their sign-off runs and the own scripts on both layouts: `make signoff` (or `make signoff-step1`, then `make signoff-step2`)
+- Both revisions from a clean build, their sign-off runs side by side, and the own scripts and the hand-off views' check on both layouts: `make signoff` (about two hours; `RECORD=1` writes `runs/signoff.csv`), then the release runs on those layouts: `make signoff-release`. One revision at a time: `make signoff-step1`, then `make signoff-step2`
 - The second stepping on an existing `step1` layout: `make step2`
 - Hand-off views and their check: `make views check-views REVISION=step1` (or `step2`)
 - The own scripts on a layout: `make signoff-scripts REVISION=step1` (or `step2`), and their planted faults: `make signoff-script-faults`

@@ -1,12 +1,19 @@
 `timescale 1ns/1ps
 
 // Top-level testbench of frn, checked against frn_ref_pkg
+
+// A top whose NUM_LANES default is not 4 needs FRN_LANES among the bench's defines in its
+// design file, because the bench cannot read the top's parameter.
+`ifndef FRN_LANES
+`define FRN_LANES 4
+`endif
+
 module frn_tb;
   import frn_ref_pkg::*;
 
   typedef class bench;
 
-  localparam int LANES = 4;
+  localparam int LANES = `FRN_LANES;
   localparam int VERSION = 1;
 
   localparam logic [11:0] CTRL = 12'h000;
@@ -21,6 +28,8 @@ module frn_tb;
   localparam logic [31:0] CTRL_MASK = 32'h0000_00ef;
   localparam real APB_PERIOD_NS = 20.0;
   localparam real RESET_MIN_NS = 40.0;
+  // interactions per second and lane at 115 MHz, in millions
+  localparam real LANE_RATE_MPS = 115.0;
 
   // clocks
   real period_ns = 8.695;
@@ -1454,6 +1463,7 @@ module frn_tb;
     static task test_workload();
       int interactions;
       int window_cycles;
+      real rate;
       int reduce_first;
       int reduce_particles;
       int reduce_cycles;
@@ -1475,6 +1485,10 @@ module frn_tb;
       window_cycles = particle_close_edge[17] - particle_open_edge[2] + 1;
       if (interactions != window_cycles * LANES)
         fail($sformatf("lanes took %0d interactions in %0d cycles, expected %0d", interactions, window_cycles, window_cycles * LANES));
+      rate = real'(interactions) * 1000.0 / (real'(window_cycles) * period_ns);
+      if (rate < LANE_RATE_MPS * LANES)
+        fail($sformatf("%0.2f M interactions/s at %0.3f ns, the target at %0d lanes is %0.0f", rate, period_ns, LANES, LANE_RATE_MPS * LANES));
+      $display("interaction rate %0.2f M/s at %0d lanes and %0.3f ns", rate, LANES, period_ns);
 
       // the merge with its inputs queued up: child 0 holds back until the other FIFOs are full
       first = plans.size();

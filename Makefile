@@ -188,6 +188,7 @@ model:
 
 bench:
 	$(SIGNOFF) run signoff/frn.toml --only lock,design,bench
+include tests/lanes/lanes.mk
 
 # Whole sign-off of both revisions from a clean build: step1 to GDS, the second stepping's ECO
 # stages on the routed step1 database, the two sign-off runs side by side (each about 100 minutes,

@@ -47,7 +47,8 @@ when the run starts from a random state.
 
 A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and ``$error``. A
 watchdog ends a run that hangs. The bench checks ``INFO.NUM_LANES`` against
-its own ``LANES`` (4, the default of the RTL).
+its own lane count ``LANES``, which is 4 unless the define ``FRN_LANES`` sets
+it (see `Lane counts`_).
 
 Runs
 ----
@@ -64,8 +65,9 @@ Runs
      - every lane streams back to back, 32 to 64 transfers a particle, headers
        ahead; then the merge with full inputs; then children that arrive last
      -
-     - no lane loses a cycle; the merge takes a particle every 8 cycles; merge
-       latency at most 11 cycles; prints the FIGURE lines
+     - no lane loses a cycle; the interaction rate; the merge takes a
+       particle every 8 cycles; merge latency at most 11 cycles; prints the
+       FIGURE lines
    * - ``root``
      - root mode at exponents from 0 to 255 and leading-one positions from 0 to
        62, zero and -1 sums, flagged particles; four steps of steady forces with
@@ -165,6 +167,10 @@ from the first transfer of the third particle to the last transfer of the
 eighteenth, ``reduce_particles`` and ``reduce_cycles`` over 24 sums with the
 merge inputs full, and ``merge_latency``, the worst over 8 particles whose
 children send last. The lane rate is ``interactions / (cycles x lanes)``.
+The workload also prints the interaction rate,
+``interactions x 1000 / (cycles x period_ns)`` in M/s at the period given by
+``+period_ns``, and fails when it is below 115 M/s a lane (460 at four
+lanes, 690 at six).
 
 Running it
 ----------
@@ -183,6 +189,91 @@ the RTL files and the two files of tb/, and run it from the project's root::
 ``+trace`` prints headers, closes, sums and posts. Each run has also been run
 in the four-state simulator, and from a random start state of ``frn``; the
 command lines are kept with the tool notes in tools/.
+
+Lane counts
+-----------
+
+The same bench serves a top of four, five or six lanes. Its lane count
+``LANES`` comes from the define ``FRN_LANES``, which is 4 when nothing sets
+it. Because sign-off's bench may not override a parameter, a derivative with
+another lane count keeps the top's name ``frn``, gives its own ``frn.sv``
+that ``NUM_LANES`` default, and sets the define among the bench's defines in
+its design file::
+
+   "bench": {"top": "frn_tb", ..., "defines": {"FRN_LANES": "6"}, ...}
+
+Everything that depends on the lane count follows ``LANES``: the lane ports
+and their drivers, the random stimulus on every lane, the particle close
+after the last lane, the ``INFO.NUM_LANES`` check, the workload's check of
+``LANES`` interactions a cycle, the rate check and ``FIGURE lanes``. The
+cases that are worked by hand put their values on lanes 0 to 3 and zeros on
+the others, so their expected sums and words hold at every lane count. A
+define that disagrees with the top fails every run at start-up.
+
+``make bench-lanes`` runs sign-off's design and bench checks, with the
+twelve runs of design.json, on tops of five and six lanes. Each top is a
+copy of rtl/frn.sv with its default changed, written under build/lanes, and
+tests/lanes/frn_lanes5.json and frn_lanes6.json describe them with the
+define set. ``LANES_CHECKS=design,bench,coverage,mutants`` adds coverage and
+mutants. We ran it that way with ``THREADS=4`` at commit a405b2f, and the
+four-lane row comes from ``make ci-function THREADS=4`` at the same commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - runs passed
+     - interactions in cycles
+     - rate at 8.695 ns
+     - reduction
+     - merge latency
+     - lines, branches
+     - mutants
+   * - 4
+     - 12 of 12
+     - 3,252 in 813 (4.00 a cycle)
+     - 460.03 M/s
+     - 192 cycles for 24
+     - 8
+     - 797 of 799, 288 of 292
+     - 30 of 30, 18 of 20
+   * - 5
+     - 12 of 12
+     - 3,790 in 758 (5.00 a cycle)
+     - 575.04 M/s
+     - 192 cycles for 24
+     - 8
+     - 804 of 806, 290 of 294
+     - 30 of 30, 18 of 20
+   * - 6
+     - 12 of 12
+     - 4,128 in 688 (6.00 a cycle)
+     - 690.05 M/s
+     - 192 cycles for 24
+     - 8
+     - 804 of 806, 290 of 294
+     - 30 of 30, 18 of 20
+
+No run failed at five or six lanes, so no failing case stands. The two
+control survivors at five and six lanes are the same as at four (see
+`Not covered`_). Six lanes take six interactions every cycle, which is
+690 M/s at 115 MHz. Note that the simulator applies a core period of
+8.696 ns, because it rounds the 4.3475 ns half period to 1 ps, so over
+simulated time the six-lane workload gives 689.97 M/s. The bench judges the
+rate at the period that it was given.
+
+The second stepping's bench (eco/bench.patch on the same bench) was run once
+by hand on the second stepping's RTL with a six-lane ``frn.sv``, from a
+description like design_eco.json with the define set. It passed its ten
+runs with the same workload figures as the six-lane row above. That
+description is not kept.
+
+Both new failure paths were seen once, from temporary descriptions under
+build/. The six-lane top without the define failed all twelve runs with
+"INFO.NUM_LANES is 6, the bench drives 4 lanes", and the six-lane top with a
+clock of 8.8 ns failed the workload alone with "681.82 M interactions/s at
+8.800 ns, the target at 6 lanes is 690". The netlist runs and the
+four-state and random-start runs were not made at five or six lanes.
 
 Not covered
 -----------

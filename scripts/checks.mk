@@ -42,8 +42,11 @@ KIT_TECH_LEF = $(CELL_VIEWS)/lef/sg13g2_tech.lef
 
 SIGNOFF_SCRIPTS = check-scan check-reset-x check-current check-clocks check-floorplan-final check-density
 SIGNOFF_SCRIPT_FAULTS = check-scan-faults check-reset-x-faults check-current-faults check-clocks-faults check-density-faults
+ifeq ($(REVISION),step2)
+SIGNOFF_SCRIPTS += check-clock-wires
+endif
 
-.PHONY: signoff-scripts signoff-script-faults $(SIGNOFF_SCRIPTS) $(SIGNOFF_SCRIPT_FAULTS)
+.PHONY: signoff-scripts signoff-script-faults $(SIGNOFF_SCRIPTS) $(SIGNOFF_SCRIPT_FAULTS) check-clock-wires
 
 # Every script runs, so one failure does not hide another.
 signoff-scripts:
@@ -186,3 +189,55 @@ check-floorplan-final:
 	@$(call floorplan_check,$(FLOORPLAN_DEF),floorplan,$(CHECKS)/floorplan.log); first=$$status; \
 	$(call floorplan_check,$(FINAL_DEF),placed,$(CHECKS)/floorplan_final.log,$(REFERENCE_DEF)); \
 	exit $$(( first || status ))
+
+# step2's clock wires against step1's, and the clock arrival at every clock pin that both hold, by
+# sign-off's netlists and parasitics. A run on the flow's own views names one SPEF and one corner,
+# for example CLOCK_WIRES_STEP1_SPEF=build/flow/final.spef CLOCK_WIRES_CORNERS=slow_1p08V_125C.
+CLOCK_WIRES = $(CHECKS)/clock_wires
+CLOCK_WIRES_STEP1_DB = $(BUILD)/final.odb
+CLOCK_WIRES_STEP2_DB = $(REVISION_BUILD)/final.odb
+CLOCK_WIRES_STEP1_NETLIST = $(SIGNOFF_OUT)/frn/layout/final.v
+CLOCK_WIRES_STEP2_NETLIST = $(CLOCK_NETLIST)
+CLOCK_WIRES_STEP1_SPEF = $(SIGNOFF_OUT)/frn/parasitics/$(1).spef
+CLOCK_WIRES_STEP2_SPEF = $(CLOCK_SPEF_DIR)/$(1).spef
+CLOCK_WIRES_CORNERS = $(CLOCK_CORNERS)
+# percent of step1's arrival at a pin: rerouted neighbours moved arrivals below unchanged clock wires
+# by up to 3.2 % in release 1.0 (verification, Clock wires of the second stepping)
+CLOCK_SHIFT_LIMIT = 4
+CLOCK_WIRES_DUMP = $(LAYOUT_TOOL) -threads 1 -no_init -no_splash -exit scripts/clock_wires.tcl
+CHECK_CLOCK_WIRES = tclsh scripts/check_clock_wires.tcl
+
+# $(call clock_arrivals,NETLIST,SPEF,CORNER,OUT[,STEP2_SPEF]) leaves the log in OUT.log
+clock_arrivals = ARRIVAL_NETLIST=$(1) ARRIVAL_SPEF=$(2) ARRIVAL_CORNER=$(3) ARRIVAL_OUT=$(4) \
+	ARRIVAL_SDC=constraints/frn_func.sdc $(if $(5),ARRIVAL_CLASSES=$(CLOCK_WIRES)/classes.txt ARRIVAL_STEP2_SPEF=$(5)) \
+	$(STA) scripts/clock_arrivals.tcl > $(4).log 2>&1
+
+check-clock-wires:
+	@rm -rf $(CLOCK_WIRES) && mkdir -p $(CLOCK_WIRES)
+	@for side in step1 step2; do \
+		database=$$([ $$side = step1 ] && echo $(CLOCK_WIRES_STEP1_DB) || echo $(CLOCK_WIRES_STEP2_DB)); \
+		test -f $$database || { echo "FAIL clock wires: no database $$database"; exit 1; }; \
+		CLOCK_WIRES_DB=$$database CLOCK_WIRES_OUT=$(CLOCK_WIRES)/$$side.txt $(CLOCK_WIRES_DUMP) > $(CLOCK_WIRES)/$$side.log 2>&1 \
+			|| { echo "FAIL clock wires: $$database could not be read: $$(grep -m1 -i error $(CLOCK_WIRES)/$$side.log)"; exit 1; }; \
+	done
+	@$(CHECK_CLOCK_WIRES) wires $(CLOCK_WIRES)/step1.txt $(CLOCK_WIRES)/step2.txt $(CLOCK_WIRES)/classes.txt \
+		> $(CLOCK_WIRES)/wires.log 2>&1; failed=$$?; \
+	grep -E '^(FAIL|clock wires:)' $(CLOCK_WIRES)/wires.log; \
+	if [ $$failed -ne 0 ] && ! grep -q '^FAIL' $(CLOCK_WIRES)/wires.log; then \
+		echo "FAIL clock wires: the comparison stopped: $$(tail -1 $(CLOCK_WIRES)/wires.log)"; fi; \
+	test -s $(CLOCK_WIRES)/classes.txt || exit 1; \
+	for corner in $(CLOCK_WIRES_CORNERS); do \
+		arrivals=$(CLOCK_WIRES)/$$corner; \
+		{ $(call clock_arrivals,$(CLOCK_WIRES_STEP2_NETLIST),$(call CLOCK_WIRES_STEP2_SPEF,$$corner),$$corner,$$arrivals.step2.txt); } & \
+		$(call clock_arrivals,$(CLOCK_WIRES_STEP1_NETLIST),$(call CLOCK_WIRES_STEP1_SPEF,$$corner),$$corner,$$arrivals.step1.txt,$(call CLOCK_WIRES_STEP2_SPEF,$$corner)); \
+		wait; \
+		for side in step1 step2; do \
+			grep -q '^clock_arrivals:' $$arrivals.$$side.txt.log || { failed=1; \
+				grep '^FAIL' $$arrivals.$$side.txt.log || echo "FAIL clock wires: $$corner $$side arrivals stopped: $$(grep -m1 -i error $$arrivals.$$side.txt.log)"; }; \
+		done; \
+		[ -f $$arrivals.step1.txt ] && [ -f $$arrivals.step2.txt ] || continue; \
+		$(CHECK_CLOCK_WIRES) arrivals $(CLOCK_WIRES)/classes.txt $$corner $$arrivals.step1.txt $$arrivals.step2.txt \
+			$(CLOCK_SHIFT_LIMIT) > $$arrivals.log 2>&1 || failed=1; \
+		grep -E '^(FAIL|clock arrivals)' $$arrivals.log; \
+	done; \
+	exit $$failed

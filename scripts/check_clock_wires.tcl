@@ -303,8 +303,96 @@ proc check_arrivals {classes_path corner step1_path step2_path limit} {
     expr {[llength $failures] > 0}
 }
 
+# step1's SPEF with the parasitics of the unchanged clock nets taken from step2's, coupling grounded
+# at the net's own node as STA grounds it. Timed against step1's own SPEF, it gives the arrival shift
+# that rerouted neighbours cause on clock wires that did not move.
+proc coupling_spef {classes_path step1_spef step2_spef out_path} {
+    upvar #0 classes classes
+    read_classes $classes_path
+    set wanted [dict create]
+    foreach name [array names classes] {
+        if {$classes($name) eq "unchanged"} { dict set wanted $name 1 }
+    }
+
+    # step2's blocks of those nets, with names in place of indices
+    if {[catch {open $step2_spef} channel]} { stop "cannot read $step2_spef" }
+    set names [dict create]
+    set blocks [dict create]
+    set block {}
+    set current ""
+    while {[gets $channel line] >= 0} {
+        if {$current eq ""} {
+            if {[regexp {^(\*\d+)\s+(\S+)$} $line -> index name]} {
+                dict set names $index $name
+            } elseif {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line -> index total]} {
+                set name [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
+                if {[dict exists $wanted $name]} {
+                    set current $name
+                    set block [list "*D_NET $name $total"]
+                    set own [dict create]
+                    set section ""
+                }
+            }
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        set fields [lmap field $fields {
+            if {[regexp {^(\*\d+)(:.*)?$} $field -> index pin] && [dict exists $names $index]} {
+                string cat [dict get $names $index] $pin
+            } else { set field }
+        }]
+        switch -glob -- [lindex $fields 0] {
+            {\*CONN} - {\*CAP} - {\*RES} { set section [lindex $fields 0]; lappend block $line }
+            {\*END} { lappend block $line; dict set blocks $current $block; set current "" }
+            default {
+                if {$section eq "*CONN" && [llength $fields] >= 2} { dict set own [lindex $fields 1] 1 }
+                if {$section eq "*CAP" && [llength $fields] == 4} {
+                    lassign $fields number first second value
+                    set node [expr {[dict exists $own $first] || [string match "$current:*" $first] ? $first : $second}]
+                    set fields [list $number $node $value]
+                }
+                lappend block [join $fields " "]
+            }
+        }
+    }
+    close $channel
+    if {[dict size $blocks] != [dict size $wanted]} {
+        stop "$step2_spef holds [dict size $blocks] of the [dict size $wanted] unchanged clock nets"
+    }
+
+    # step1's file with those blocks replaced
+    if {[catch {open $step1_spef} channel]} { stop "cannot read $step1_spef" }
+    set out [open $out_path w]
+    set names [dict create]
+    set skip 0
+    set replaced 0
+    while {[gets $channel line] >= 0} {
+        if {$skip} {
+            if {[string match {\*END*} $line]} { set skip 0 }
+            continue
+        }
+        if {[regexp {^(\*\d+)\s+(\S+)$} $line -> index name]} {
+            dict set names $index $name
+        } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> index]} {
+            set name [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
+            if {[dict exists $blocks $name]} {
+                puts $out [join [dict get $blocks $name] \n]
+                set skip 1
+                incr replaced
+                continue
+            }
+        }
+        puts $out $line
+    }
+    close $channel
+    close $out
+    puts "clock wires: $replaced unchanged clock nets take step2's parasitics in $out_path"
+    expr {$replaced != [dict size $blocks]}
+}
+
 switch -- [lindex $argv 0] {
     wires { exit [check_wires {*}[lrange $argv 1 end]] }
     arrivals { exit [check_arrivals {*}[lrange $argv 1 end]] }
+    coupling { exit [coupling_spef {*}[lrange $argv 1 end]] }
     default { stop "usage: check_clock_wires.tcl wires STEP1_WIRES STEP2_WIRES CLASSES, or arrivals CLASSES CORNER STEP1_ARRIVALS STEP2_ARRIVALS LIMIT" }
 }

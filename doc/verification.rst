@@ -342,3 +342,218 @@ and for the same reason (see `Not covered`_).
 bench alone, once the copy is made::
 
    signoff run signoff/frn_eco.toml --only lock,design,bench
+
+Clock wires of the second stepping
+----------------------------------
+
+The ECO stages must leave the clock tree as ``step1`` built it. Sign-off's
+frozen check compares the tree's cells, places and sinks, and ``make
+check-clock-wires REVISION=step2`` (one of the own scripts of ``make
+signoff-scripts REVISION=step2``) compares its wires. The only change it
+accepts is a leaf that takes a new flip-flop and gains the branch to it.
+
+The clock nets are the nets of signal type CLOCK in ``step1``. The script
+walks both trees from ``clk`` and ``apb_pclk`` through buffers and the clock
+pins of the clock gates, and stops with a failure if a net of a tree is not
+of type CLOCK, because it would go unchecked. In release 1.0 the 1,915 CLOCK
+nets are exactly the two trees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - tree
+     - root
+     - ungated branches
+     - ungated leaves
+     - gated branches
+     - gated leaves
+   * - ``clk``
+     - 1
+     - 112
+     - 189
+     - 411
+     - 1,166
+   * - ``apb_pclk``
+     - 1
+     - 4
+     - 7
+     - 6
+     - 18
+
+Each net's wire is read from the final database as its segments (the
+rectangle on its layer, which holds the end points with their extension and
+the width) and its vias (name and origin), special wires alike, and compared
+with ``step1``'s shape by shape. A net whose shapes and loads are equal
+passes. A leaf whose loads include an instance that ``step1`` lacks may gain
+shapes if it keeps all of ``step1``'s, and the script prints the length of
+the added branch. A load that takes the cell and place of one that vanished
+is a register renamed by synthesis (ECO B's ``u_merge.enable_held``) and
+counts as the same load. Everything else fails: a shape removed or changed,
+a shape added without a new load, a clock net missing or new, a changed
+driver or signal type, and a load that is gone or came from another net.
+Wire types are not compared, so wires held as fixed pass.
+
+Arrivals
+^^^^^^^^
+
+Then, at the slow, typical and fast corners, STA reads sign-off's netlists
+and SPEF of both revisions with the functional constraints and propagated
+clocks, and takes the late rising arrival at every clock pin of a register,
+latch, clock gate and SRAM. Each pin is judged by the worst net on its way
+from the port. Below a leaf that took new loads, the check subtracts what
+the added load explains: ``step1`` is timed with the leaf's capacitance as a
+lumped ``set_load``, once as ``step1``'s SPEF total and once with the added
+capacitance on top (``step2``'s SPEF total less ``step1``'s, plus the new
+pins' Liberty capacitance), and the difference is the explained shift. STA
+drops a net's parasitics under ``set_load``, which is why both sides of that
+difference are lumped. On ``clknet_leaf_85_clk``, which took
+``u_merge.interrupted`` in release 1.0, the explained 4.7 ps matched the
+leaf's own stage change of 4.9 ps at the slow corner (3.2 against 3.4 ps at
+typical, 2.2 against 2.4 ps at fast). The rest of a shift must stay within
+4 % of ``step1``'s arrival at that pin, and any pin below a changed net
+fails.
+
+The limit comes from what rerouted neighbours do to clock wires that did
+not move. The ECO's router puts new and rerouted signal wires next to clock
+wires, and STA counts their coupling as grounded capacitance. In release
+1.0 the coupling of ``clknet_2_0__f__00491_`` went from 0.9 to 53.2 fF,
+because three signal nets that the ECO added or rerouted now run along it,
+and that of ``clknet_leaf_42_clk`` from 16.3 to 69.3 fF, with both wires
+unchanged. To measure this alone we write
+``step1``'s SPEF with ``step2``'s parasitics on the 1,867 unchanged clock
+nets (``tclsh scripts/check_clock_wires.tcl coupling``) and let
+``check-clock-wires`` time ``step1`` on it against ``step1``'s own SPEF
+(``CLOCK_WIRES_STEP2_SPEF`` names the written files):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - corner
+     - largest shift
+     - of the arrival
+     - at
+   * - slow_1p08V_125C
+     - +58.3 ps
+     - 2.91 %
+     - ``u_merge.root_result``
+   * - typ_1p20V_25C
+     - +38.0 ps
+     - 3.00 %
+     - ``u_merge.root_result``
+   * - fast_1p32V_m40C
+     - +27.4 ps
+     - 3.15 %
+     - ``u_expo.g_capture[0].word[0]``
+
+The share is nearly the same at every corner, so the limit is a share, 4 %,
+a quarter above the worst. Note that coupling alone moves arrivals nearly as
+far as release 1.0's whole change did (below), so the arrival limit only
+catches gross changes, and the wire comparison is the exact test. Holding
+the clock wires during the ECO route does not remove this shift. Keeping
+new wires off the tracks next to clock wires is the likely remedy, and has
+not been tried.
+
+Release 1.0 and the stage's figure
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We ran the check on release 1.0, the databases and sign-off runs of ``make
+signoff`` at commit 910e757, named through ``CLOCK_WIRES_STEP1_DB``,
+``CLOCK_WIRES_STEP2_DB`` and ``SIGNOFF_OUT``. It fails as it must. The
+wires of 48 clock nets differ from ``step1`` (15 after ECO A alone), 1,867
+are unchanged, and no net counts as an added branch. Of the 7,378 clock pins
+that both layouts hold, 7,264 lie below a changed net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - largest shift
+     - slow
+     - typical
+     - fast
+   * - below unchanged nets (114 pins)
+     - +0.9 ps
+     - +0.5 ps
+     - +0.3 ps
+   * - below changed nets (7,264 pins)
+     - +74.6 ps
+     - +47.3 ps
+     - +31.2 ps
+
+The two leaves that took ECO B's flip-flops (``clknet_leaf_85_clk`` and
+``clknet_leaf_2__00397_``) also lost shapes, so they count as changed. At
+``u_merge.root_result``, below ``clknet_leaf_2__00397_``, the 74.6 ps at the
+slow corner are 58.3 ps of coupling on unchanged wires and 9.7 ps that the
+new flip-flop's 3.85 fF explain, which leaves 6.6 ps to the rerouted clock
+nets on its way. The ECO stages counted a clock net as rerouted only when
+its length changed, which missed nets rerouted at equal length. The wires of
+15 clock nets differ after ECO A, where the stage listed 10.
+
+The stage's own figure for ``clknet_leaf_71_clk`` in ECO A, 12.3 ps for a
+wire that went from 65.2 to 65.5 um, is not that wire's doing. One STA
+scene on the flow's views of ``step1`` and ECO A (final.v and final.spef,
+slow corner) gives the same 12.3 ps, so it is not an effect of the stage's
+several scenes. The arrival builds up along the whole way from the port, on
+nets whose wires ECO A left alone but whose neighbours it moved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 26 22
+
+   * - net
+     - wire in ECO A
+     - capacitance (fF)
+     - shift at its loads
+   * - ``clknet_0_clk``
+     - unchanged
+     - 84.92 to 85.41
+     - +0.4 ps
+   * - ``clknet_1_0_0_clk``
+     - unchanged
+     - 166.10 to 168.96
+     - +2.2 ps
+   * - ``clknet_2_0_0_clk``
+     - unchanged
+     - 77.19 to 77.23
+     - +3.2 ps
+   * - ``clknet_3_0__f_clk``
+     - unchanged
+     - 164.25 to 164.60
+     - +3.3 ps
+   * - ``clknet_leaf_1_clk``
+     - unchanged
+     - 127.75 to 130.20
+     - +4.4 ps
+   * - ``clknet_leaf_30_clk``
+     - unchanged
+     - 176.38 to 180.39
+     - +6.4 ps
+   * - ``clknet_6_3__f_clk``
+     - unchanged
+     - 44.72 to 46.89
+     - +8.6 ps
+   * - ``clknet_leaf_71_clk``
+     - rerouted
+     - 9.28 to 11.27
+     - +12.3 ps
+
+The leaf's own stage adds 3.7 ps, and 8.6 ps arrive at its buffer's input.
+ECO A's largest shift, 27.6 ps at ``u_lane_ctrl.g_closed[1].word[3]``, lies
+below clock wires that are all unchanged (``check-clock-wires`` on the
+flow's views: 7,036 pins below unchanged nets, largest share 1.41 %). The
+stage's figure of 0.0 ps for a root net only means that such a net drives
+buffers, which have no clock pin of a register.
+
+Run on ``step1`` against ``step1``, the check passes with 1,915 nets
+unchanged and no shift at any corner. Its planted fault (``clock_wire_moved``
+in the second stepping's sign-off configuration) moves one Metal3 segment of
+``clknet_leaf_3_apb_pclk`` by 0.48 um in the copy's ``step2`` database, and
+the check reads the flow's own netlists and SPEF at the slow corner there.
+On release 1.0's ``step2`` that item fails, because the check already fails
+without the fault.
+
+The check does not cover the scan shift mode, which shares the trees, or
+the early arrival, and its STA has no crosstalk delay. The explained load is
+lumped at the leaf's driver.

@@ -9,8 +9,14 @@ RUNS := \
   messages:messages:pass: \
   messages_mask:messages:pass:CHILD_MASK=true \
   messages_reset_alone:messages:credit~beyond~the~FIFO~depth:FAULT=1 \
-  messages_mask_flit0:messages:deadlock:FAULT=2,CHILD_MASK=true \
+  messages_mask_flit0:messages:heads~not~positionally~aligned:FAULT=2,CHILD_MASK=true \
   messages_carry:messages:overflow~flag~differs:FAULT=3 \
+  drain:child_drain:pass: \
+  drain_clear_early:child_drain:flit~of~a~masked~child:FAULT=1 \
+  drain_clear_credits:child_drain:heads~not~positionally~aligned:FAULT=2 \
+  drain_lost_credit:child_drain:credits~not~conserved:FAULT=3 \
+  drain_clear_start:child_drain:heads~not~positionally~aligned:FAULT=4 \
+  drain_return_slack:child_drain:gets~its~credits~back:RETURN_SLACK=1 \
   expo_words:expo_pipeline:pass: \
   expo_retry:expo_pipeline:pass:HOST_WRITES=false,FLAGS=true \
   expo_swap_early:expo_pipeline:bank~of~another~step:FAULT=1,HOST_WRITES=false,FLAGS=true \

@@ -312,18 +312,25 @@ end;
 
 -- child mask
 
--- A newly set mask bit acts at once, even mid-particle: the waiting merge is released, the FIFO is
--- flushed with its credits returned, and the interrupted particle is posted for retry.
+-- A newly set mask bit acts at once, even mid-particle: the waiting merge is released and the
+-- interrupted particle is posted for retry. The FIFO then drains one flit at a time, each with
+-- its credit.
 rule "board sets the child mask"
   CHILD_MASK & !mask
 ==>
 begin
   mask := true;
-  child_credit_return := child_credit_return + child_fifo.count;
-  clear_fifo(child_fifo);
   if !isundefined(merge_index) then
     issue[merge_seq].interrupted := true;
   end;
+end;
+
+rule "masked FIFO drains a flit"
+  mask & child_fifo.count > 0
+==>
+begin
+  pop(child_fifo);
+  child_credit_return := child_credit_return + 1;
 end;
 
 -- merge

@@ -614,8 +614,9 @@ Child mask
 
 Child ``n`` takes part in the merge when ``CHILD_EN[n]`` is 1 and
 ``MASK[n]`` is 0. A masked child is not waited for and its operand reads
-as zero. Its FIFO is flushed, and every flit that arrives on its link is
-discarded and credited back. A masked link never sets ``CHILD_ERR``.
+as zero. Its FIFO is drained one flit a cycle, and every flit that arrives
+on its link is discarded. Each drained or discarded flit is credited back.
+A masked link never sets ``CHILD_ERR``.
 
 A write of ``CTRL`` takes effect in the core in one ``clk`` cycle, called
 ``T`` here, in which every field changes at once. ``T`` lies after the
@@ -630,12 +631,10 @@ When a mask bit is set, the following holds from cycle ``T`` on.
 #. The merge no longer waits for that child, and every flit it takes in
    cycle ``T`` or later reads the child as zero. The merge then takes the
    remaining flits as soon as the other enabled heads hold them.
-#. The child's FIFO is flushed. Every flit of the child that the merge had
-   not taken before ``T`` is dropped and credited back, whether it was in
-   the FIFO, in the link's input register or arrives later. These credits
-   are owed in addition to those already owed and are returned one per
-   cycle, so a child that keeps its own count ends with all 256 credits
-   once its last flit is in.
+#. The child's FIFO drains from cycle ``T`` on, and nothing more is written
+   into it. Every flit of the child that the merge had not taken before
+   ``T`` is dropped and credited back, whether it was in the FIFO, in the
+   link's input register or arrives later (`Drain and credits`_).
 #. If the merge was inside a particle at ``T`` and took its flit 0 with
    that child included, the particle is *interrupted* and posted for retry
    (see below).
@@ -655,7 +654,7 @@ and including the cycle in which it takes flit 7.
    * - between particles, including while the merge waits for that
        child's flit 0, and in the cycle in which the merge takes flit 0
      - the particle starts without the child, and the child's flits
-       already in its FIFO are credited back. No post
+       already in its FIFO are drained and credited back. No post
    * - while the merge is inside a particle that includes the child,
        after it has taken flits 0 to k - 1 (k = 1 to 7), whether it waits
        for this child, for another head or for nothing
@@ -695,20 +694,84 @@ again. An accumulator post for the same particle is made as usual, and the
 board's fieldwise maximum then takes the accumulator's raised word. The
 board discards the particle's final sum and reissues it.
 
-Clearing a mask bit takes effect at ``T`` as well. It is defined only once
-the child's FIFO has drained and every one of its flits has been credited
-back. From ``T`` on, the child's flits are written into its FIFO, and the merge waits for the child
+Drain and credits
+^^^^^^^^^^^^^^^^^
+
+While ``MASK[n]`` is 1, child ``n``'s FIFO gives up its head in every cycle
+in which it holds a flit, from cycle ``T`` on, and takes no new flit. A FIFO
+that holds ``k`` flits at ``T`` is empty after cycle ``T + k - 1``. The
+merge never reads a masked child, so no drained flit reaches a sum. A flit
+that arrives on a masked link in cycle ``t`` (``childn_valid`` high) is
+discarded from the input register in cycle ``t + 1``. The drain runs
+whatever ``CHILD_EN[n]`` is, and a mask set on an empty FIFO only discards.
+
+The link keeps one count of the credits that it owes the child, and returns
+at most one a cycle. A flit that is drained or discarded in a cycle is owed
+from that cycle. In every cycle in which the link owes a credit, it drives
+``childn_credit`` high in the next cycle. With nothing owed before, the
+``k`` credits of a drain are therefore on ``childn_credit`` in cycles
+``T + 1`` to ``T + k``, and a flit that arrives on a masked link with an
+empty FIFO in cycle ``t`` comes back as a credit in cycle ``t + 2``. When a
+drained and a discarded flit leave in the same cycle, one of their credits
+stays owed. Credits then come back in every cycle until the count is zero.
+
+The child sees a link that takes every flit at once. A child that sends a
+flit in every cycle in which it holds a credit gets a credit back in every
+cycle from the first one until it stops and every credit is back, and it
+never holds more than 256. A child that lacks ``m`` credits just after it
+sends its last flit holds all 256 again at most ``m + 2`` cycles later, one
+cycle for that flit to reach the input register and one for the credit
+register. A flit sent without a credit is credited back as well, so a child
+that sends such flits ends above 256 (integration, Child failure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - state at ``T``
+     - what the child sees
+   * - FIFO holds 160 flits, child holds 96 credits and sends nothing more
+     - 160 credits in cycles ``T + 1`` to ``T + 160``
+   * - FIFO full, child holds no credit and has 64 more flits to send
+     - a credit in every cycle from ``T + 1`` to ``T + 320``, and the
+       child sends its 64 flits in 64 cycles in a row on the first of them
+   * - FIFO empty, child holds 256 credits and sends 16 flits in a row
+     - each flit back as a credit two cycles after it was on the link
+   * - block still returning the 256 credits after a core reset, child
+       has sent 32 flits on its first credits
+     - the 256 credits of the reset and the 32 of the flits in one run of
+       288 cycles
+
+Clearing a mask bit
+^^^^^^^^^^^^^^^^^^^
+
+Clearing a mask bit takes effect at ``T`` as well. From ``T`` on, the
+child's flits are written into its FIFO, and the merge waits for the child
 from the first particle it starts at ``T`` or later. A particle that is in
-progress at ``T`` does not take the child back. As with ``CHILD_EN``, the
-board clears a bit only while the block is idle and before the child sends
-the first flit of the next particle. It also waits until the child holds
-all 256 credits again, which shows that the flush is over and the FIFO is
-empty. A bit cleared earlier can leave flits of the failed child in the
-FIFO to misframe later particles. A child chip whose core was reset has
-lost its count, so it can rejoin only after a tree-wide core reset (DR1).
-No register shows the child's credit count, so the board in practice brings
-a masked child back only with a tree-wide core reset (integration, Child
-failure).
+progress at ``T`` does not take the child back. A clear also stops a drain
+at ``T``. Flits still in the FIFO stay there, their credits come back only
+when the merge takes them, and the merge takes them as the child's head of
+the next particle, so they misframe the sums.
+
+The board therefore clears a bit only when all of the following hold:
+
+* the child holds all 256 credits again, which shows that its FIFO, the
+  input register and the link are empty;
+* the child has sent every flit of every particle that the block has merged
+  and none of the next one, so that its next flit is flit 0 of the particle
+  that the merge starts next;
+* the block is idle, and stays idle until the write of ``CTRL`` has
+  completed, so the board sends the next particle's header only after
+  ``apb_pready`` of that write.
+
+The last condition matters because ``T`` can come late in the write. If
+the merge starts a particle in the cycle before ``T``, it starts without
+the child, while the child's flits of that particle are written into the
+FIFO from ``T`` on and misframe the particle after it. A child chip whose
+core was reset has lost its count, so it can rejoin only after a tree-wide
+core reset (DR1). No register shows the child's credit count, so the board
+in practice brings a masked child back only with a tree-wide core reset
+(integration, Child failure).
 
 A core reset clears ``MASK`` with the rest of ``CTRL``, so every child is
 disabled until the board writes ``CTRL`` again, mask included. An APB

@@ -12,6 +12,7 @@ RUNS := \
   messages_mask_flit0:messages:heads~not~positionally~aligned:FAULT=2,CHILD_MASK=true \
   messages_carry:messages:overflow~flag~differs:FAULT=3 \
   drain:child_drain:pass: \
+  drain_deep:child_drain:pass:CHILDREN=1,DEPTH=6,PARTICLES=3 \
   drain_clear_early:child_drain:flit~of~a~masked~child:FAULT=1 \
   drain_clear_credits:child_drain:heads~not~positionally~aligned:FAULT=2 \
   drain_lost_credit:child_drain:credits~not~conserved:FAULT=3 \

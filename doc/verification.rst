@@ -316,6 +316,39 @@ RTL rather than on a tool: that the handshake reset is low whenever the
 core reset is (from the reset synchronizers' wiring), and that the block
 reads the merge's ``idle`` only together with ``local_empty``.
 
+Protocol models
+---------------
+
+The credit links, the positional merge, the retry posts, the exponent
+pipeline and the second stepping's child-FIFO drain are model-checked in
+Murphi (``make model``, outside CI, about five minutes), and each
+counterexample became a bench case (Protocol models, Cases for the
+testbench). The drain model runs two children cycle by cycle with the RTL's
+equations for the link input, the FIFO, its credit counter and the merge's
+held enables. It passes with FIFOs of three and of six: every credit is
+conserved and the counter stays in range, no flit that was on a masked link
+reaches the merge, a masked FIFO loses one flit a cycle, every credit is back
+within ``m + 2`` cycles of the child's last flit, and the links can always
+settle. It also showed that a clear of a mask bit needs the block to stay
+idle until the write has completed (interface, Clearing a mask bit).
+
+What the models still leave out:
+
+* in the drain model, the third child, changes of ``CHILD_EN``, a child that
+  sends without credits, the flit data and the merge pipeline behind the
+  take, the retry queue and uplink;
+* in the message model, cycle timing and clearing the mask;
+* the APB crossing: both models let a ``CTRL`` write act at one edge, so the
+  position of ``T`` within a write is not explored, and the board's rule for
+  a clear is stated at ``T``;
+* the hardware sizes: FIFOs of two to six flits, particles of two flits and
+  one-bit words, so the ``m + 2`` bound is shown at two depths and rests on
+  an argument for 256;
+* in the exponent model, three of the four exponent fields, host reads and
+  next-step writes, and a core reset with a swap pending;
+* the board's side of the contracts (a tree-wide core reset, the rule for a
+  clear), which the models take as given and no block test can show.
+
 Second stepping
 ---------------
 
@@ -335,7 +368,7 @@ The runs are listed in design_eco.json and judged by signoff/frn_eco.toml.
 Sign-off takes at most twelve runs, so the ten runs group the tests:
 ``workload``; ``root,swap``; ``host``; ``overflow,retry``;
 ``children,model_cases``; ``core_reset,apb_reset,reset_cross``; ``random``
-with seed 7; ``eco_a,steady,eco_review``; ``mask,model_mask``; and
+with seed 7; ``eco_a,steady,eco_review``; ``mask,model_mask,drain``; and
 ``mask_cross,mask_reset``. With ``+test=a,b`` the tests run one after the
 other. Each one starts with a cleared bench and a power-on reset of both
 domains, at the phase that the two clocks had at time 0 (they meet again
@@ -405,6 +438,23 @@ each test of a run 3,000 us.
      - the merge finishes at once; one post with the word unchanged, on the
        entry that the merge reserved; later particles leave the child out;
        credits come back
+   * - ``drain``
+     - from tb/frn_tb_drain.svh, which the patch adds: a mask while the
+       block still returns the 256 credits of a core reset, with 32 flits
+       sent; a mask on an empty FIFO and 16 flits sent; 160 flits queued
+       behind held lanes; a full FIFO with 64 more flits to send; a clear
+       during a drain of 200 flits, then a second mask; a drain that starts
+       as the merge, waiting for child 0 at flit 3, takes its next flit; two
+       children with 77 flits each draining while the merge goes on with the
+       third
+     - credits and flits counted edge by edge on each link: 288 credits in
+       one run; each flit back three edges after it was sent; 160 credits on
+       160 cycles; 320 on 320 cycles, the last within 258 edges of the
+       child's last flit; the drain stops at the clear, the rest waits and
+       drains after the second mask, 200 in all; the first drained credit
+       nine edges before the interrupted sum is complete; both drains start
+       on one edge; later particles leave the masked children out, and a
+       child cleared by the board's rule takes part again
    * - ``eco_review``
      - ER1 at the root with child 0: at ``x = 100`` the lanes give a local
        partial of 3 x 2^59 and the child -2^60, so 99 is proposed; then three
@@ -417,6 +467,12 @@ each test of a run 3,000 us.
        the first step only. ER2: a post with x at 104, then two (accumulator
        and merge) with x at 106, then none. The final sums and proposals are
        worked by hand
+
+The ``drain`` cases were seen to fail on three faults planted by hand in
+the copy of frn_fifo.sv (not kept as a make target): a drained flit whose
+credit waits a cycle (only the case against the merge catches it), one
+credit taken off for a drain and a discard in the same cycle, and no drain
+at all.
 
 On the RTL of the first stepping ``eco_review`` fails. At 99 the local
 partial of 3 x 2^60 passes there, so ER1 brings no post, and ER2 gives x at

@@ -951,3 +951,538 @@ proc write_scan_report {path} {
     }
     close $fh
 }
+
+# Shapes of a net's wire, sorted: segments as layer and box, vias as name and origin
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set iterator [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    $iterator begin $wire
+    set shapes {}
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+        } else {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    odb::delete_dbWireShapeItr $iterator
+    odb::delete_dbShape $shape
+    return [lsort $shapes]
+}
+
+proc clock_wire_snapshot {} {
+    set shapes {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] eq "CLOCK"} { dict set shapes [$net getName] [wire_shapes $net] }
+    }
+    return $shapes
+}
+
+# Clock wires as routed in step1. While the router runs, each held clock net's wire is detached and
+# its shapes stand as special wires of the net, which the router leaves alone and routes round; the
+# extractor reads them as it reads the wire. A leaf named in except keeps its wire as a normal net,
+# so the router only adds the branch to its new sink.
+proc hold_clock_wires {{except {}}} {
+    set held {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [lsearch -exact $except [$net getName]] >= 0} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set special [odb::dbSWire_create $net ROUTED]
+        set iterator [odb::new_dbWireShapeItr]
+        set shape [odb::new_dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        odb::delete_dbWireShapeItr $iterator
+        odb::delete_dbShape $shape
+        $wire detach
+        $net setSpecial
+        lappend held [list $net $wire $special]
+    }
+    return $held
+}
+
+proc release_clock_wires {held} {
+    foreach entry $held {
+        lassign $entry net wire special
+        odb::dbSWire_destroy $special
+        $net clearSpecial
+        $wire attach $net
+    }
+}
+
+# Clock nets whose wire differs from the start. A leaf that took a new sink may only have gained
+# shapes. Returns lines {name kind removed added}, kind being changed or branch.
+set clock_changes_told {}
+
+# Segments of lost that gained does not cover. The router may split a held segment where a branch
+# joins it, which leaves the metal as it was.
+proc uncovered {lost gained} {
+    set left {}
+    foreach shape $lost {
+        if {[lindex $shape 0] eq "via"} { lappend left $shape; continue }
+        lassign $shape layer x1 y1 x2 y2
+        set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+        set pieces {}
+        foreach other $gained {
+            lassign $other name a1 b1 a2 b2
+            if {$name ne $layer} continue
+            if {$horizontal && $b1 == $y1 && $b2 == $y2} { lappend pieces [list $a1 $a2] }
+            if {!$horizontal && $a1 == $x1 && $a2 == $x2} { lappend pieces [list $b1 $b2] }
+        }
+        set from [expr {$horizontal ? $x1 : $y1}]
+        set to [expr {$horizontal ? $x2 : $y2}]
+        foreach piece [lsort -integer -index 0 $pieces] {
+            lassign $piece start end
+            if {$start <= $from && $end > $from} { set from $end }
+        }
+        if {$from < $to} { lappend left $shape }
+    }
+    return $left
+}
+
+proc clock_wire_changes {start} {
+    set changes {}
+    dict for {name before} $start {
+        set net [$::block findNet $name]
+        set after [expr {$net eq "NULL" ? {} : [wire_shapes $net]}]
+        if {$after eq $before} continue
+        set lost {}
+        foreach shape $before { if {[lsearch -sorted -exact $after $shape] < 0} { lappend lost $shape } }
+        set gained {}
+        foreach shape $after { if {[lsearch -sorted -exact $before $shape] < 0} { lappend gained $shape } }
+        set leaf [expr {[info exists ::eco_clock_leaves] && [dict exists $::eco_clock_leaves $name]}]
+        if {$leaf} { set lost [uncovered $lost $gained] }
+        set removed [llength $lost]
+        set added [llength $gained]
+        set branch [expr {!$removed && $leaf}]
+        lappend changes [list $name [expr {$branch ? "branch" : "changed"}] $removed $added]
+        if {!$branch && ![dict exists $::clock_changes_told $name]} {
+            dict set ::clock_changes_told $name 1
+            foreach shape $before { if {[lsearch -sorted -exact $after $shape] < 0} { puts "$::eco: $name lost $shape" } }
+            foreach shape $after { if {[lsearch -sorted -exact $before $shape] < 0} { puts "$::eco: $name gained $shape" } }
+        }
+    }
+    return $changes
+}
+
+# Largest share of its capacitance and slew limits that any pin of each net takes at the slow corner
+proc limit_shares {names} {
+    set shares {}
+    foreach name $names {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} continue
+        sta::redirect_string_begin
+        report_check_types -max_capacitance -max_slew -net $net -digits 5 -scenes slow
+        set text [sta::redirect_string_end]
+        set kind ""
+        set cap 0.0
+        set slew 0.0
+        foreach line [split $text \n] {
+            if {[regexp {^max (slew|capacitance)} $line -> kind]} continue
+            if {[regexp {^\s*\S+\s+([-0-9.eE]+)\s+([-0-9.eE]+)\s+[-0-9.eE]+\s+\((MET|VIOLATED)\)} $line -> limit value]} {
+                if {$limit <= 0} continue
+                if {$kind eq "capacitance"} { set cap [expr {max($cap, $value / $limit)}] }
+                if {$kind eq "slew"} { set slew [expr {max($slew, $value / $limit)}] }
+            }
+        }
+        dict set shares $name [list $cap $slew]
+    }
+    return $shares
+}
+
+# Signal nets that the ECO created or whose wire it changed
+proc eco_signal_nets {} {
+    set names {}
+    foreach name [compare_wires $::start_wires] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} { lappend names $name }
+    }
+    return $names
+}
+
+# Nets above the share of their limits that the flow keeps in hand: {name cap_share slew_share}
+proc nets_past_margin {shares} {
+    set over {}
+    set cap_bound [expr {1.0 - $::cap_margin / 100.0}]
+    set slew_bound [expr {1.0 - $::slew_margin / 100.0}]
+    dict for {name share} $shares {
+        lassign $share cap slew
+        if {$cap > $cap_bound || $slew > $slew_bound} { lappend over [list $name $cap $slew] }
+    }
+    return $over
+}
+
+# Antenna repair after a route, up to three rounds
+proc route_antennas {} {
+    for {set round 0} {$round < 3} {incr round} {
+        # The clock nets are held here too: antenna repair had a held clock wire jump to Metal5.
+        set clock_wires [hold_clock_wires]
+        set count [check_antennas -report_file $::build/route_antenna.rpt]
+        if {$count} { repair_antennas $::antenna_diode -ratio_margin 30 }
+        release_clock_wires $clock_wires
+        if {!$count} return
+        route_reaching_pins
+    }
+}
+
+# Places of the cells and pins of the nets that repair may change, to find what it changed
+proc free_snapshot {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[dict exists $::eco_touched [$net getName]] || ![dict exists $::start_nets [$net getName]]} {
+            dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+        }
+    }
+    list $cells $nets
+}
+
+# Nets with a wire whose pins changed, moved or were resized since the snapshot
+proc changed_since {snapshot} {
+    lassign $snapshot cells nets
+    set names {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set names [[$iterm getNet] getName] 1 }
+        }
+    }
+    dict for {name pins} $nets {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} continue
+        set now [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+        if {$now ne $pins} { dict set names $name 1 }
+    }
+    set changed {}
+    foreach name [dict keys $names] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} { lappend changed $net }
+    }
+    return $changed
+}
+
+# Nets that the ECO created or rerouted past the flow's margins get buffers, while their drivers and
+# loads stay as they are; the changed nets are routed again.
+proc repair_margins {label} {
+    extract_parasitics -for_timing -ext_model_file $::extraction_rules
+    set names [eco_signal_nets]
+    set past [nets_past_margin [limit_shares $names]]
+    puts "$::eco: $label: [llength $names] nets created or rerouted, [llength $past] past the margins"
+    if {![llength $past]} return
+    foreach entry $past {
+        lassign $entry name cap slew
+        dict set ::eco_touched $name 1
+        puts [format "%s: %s: %s at %.1f %% of its capacitance limit and %.1f %% of its slew limit" $::eco $label $name [expr {$cap * 100}] [expr {$slew * 100}]]
+    }
+    global_route -start_incremental
+    set snapshot [free_snapshot]
+    set held [hold_existing]
+    set existing [lock_existing_cells]
+    repair_design -cap_margin $::cap_margin -slew_margin $::slew_margin
+    detailed_placement
+    unlock_cells $existing
+    release_existing $held
+    set changed [changed_since $snapshot]
+    foreach net $changed { odb::dbWire_destroy [$net getWire] }
+    puts "$::eco: $label: [llength $changed] nets routed again"
+    end_incremental_route
+    route_reaching_pins
+    route_antennas
+}
+
+# Lower-left corners of cells, by instance
+proc cell_places {cells} {
+    set places {}
+    foreach inst $cells { dict set places [$inst getName] [$inst getLocation] }
+    return $places
+}
+
+# Distance of each new cell from its aim: worst and mean, logged; returns the distances in um
+proc report_aims {aims label} {
+    set distances {}
+    dict for {name aim} $aims {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign $aim ax ay
+        lassign [$inst getLocation] x y
+        lappend distances [expr {(abs($x - $ax) + abs($y - $ay)) / 1000.0}]
+        lappend named [list $name [lindex $distances end]]
+    }
+    if {![llength $distances]} { return {} }
+    set sorted [lsort -real -decreasing $distances]
+    set mean [expr {[llength $distances] ? [tcl::mathop::+ {*}$distances] / [llength $distances] : 0}]
+    set far 0
+    foreach distance $distances { if {$distance > $::room_distance / 1000.0} { incr far } }
+    puts [format "%s: new cells %s: %d cells, %.1f um worst and %.2f um mean from their aims, %d further than %.0f um" \
+        $::eco $label [llength $distances] [lindex $sorted 0] $mean $far [expr {$::room_distance / 1000.0}]]
+    puts "$::eco: new cells $label, furthest: [lrange [lsort -real -decreasing -index 1 $named] 0 4]"
+    return $distances
+}
+
+proc far_cells {aims distance} {
+    set far {}
+    dict for {name aim} $aims {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign $aim ax ay
+        lassign [$inst getLocation] x y
+        if {abs($x - $ax) + abs($y - $ay) > $distance} { lappend far $inst }
+    }
+    return $far
+}
+
+# Existing logic cells within radius of the far cells' aims, nearest first, at most limit. Registers,
+# clock cells, macros and cells held against change stay.
+proc room_cells {aims far radius limit} {
+    set candidates {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::start_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} { set clock 1 }
+        }
+        if {$clock} continue
+        lassign [inst_center $inst] x y
+        set nearest ""
+        foreach cell $far {
+            lassign [dict get $aims [$cell getName]] ax ay
+            set d [expr {abs($x - $ax) + abs($y - $ay)}]
+            if {$nearest eq "" || $d < $nearest} { set nearest $d }
+        }
+        if {$nearest <= $radius} { lappend candidates [list $inst $nearest] }
+    }
+    lmap entry [lrange [lsort -integer -index 1 $candidates] 0 [expr {$limit - 1}]] { lindex $entry 0 }
+}
+
+# Detailed route with the clock wires held and their halos blocked. The router names the pins that
+# these shut in before it routes anything: the halos give way around their cells, a new cell that is
+# shut in again moves to the nearest free place away from where it stood, and the router tries again.
+proc route_reaching_pins {{except {}}} {
+    set shut_places {}
+    set clear {}
+    set seen {}
+    for {set try 1} {$try <= 6} {incr try} {
+        set halos [clock_halos $except $clear]
+        set clock_wires [hold_clock_wires $except]
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::build/route_drc.rpt -verbose 0} message]
+        set text [utl::teeStringEnd]
+        release_clock_wires $clock_wires
+        clear_clock_halos $halos
+        if {!$failed} {
+            set changed [llength [lsearch -all -index 1 [clock_wire_changes $::start_clock_wires] changed]]
+            puts "$::eco: routed at try $try with [llength $halos] halo blockages, $changed clock nets changed"
+            return
+        }
+        set cells {}
+        foreach {match name} [regexp -all -inline {No access point for (\S+)/[^/\s]+ \(} $text] {
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL"} { error $message }
+            set box [$inst getBBox]
+            lappend clear [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
+            if {[dict exists $seen $name]} {
+                if {[dict exists $::start_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+                    error "eco: $name has a pin that the router cannot reach, and it may not move: $message"
+                }
+                dict set cells $name $inst
+            }
+            dict set seen $name 1
+        }
+        if {![llength $clear]} { error $message }
+        if {[dict size $cells]} {
+            global_route -start_incremental
+            dict for {name inst} $cells {
+                set box [$inst getBBox]
+                lappend shut_places [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            set blockages [lmap place $shut_places { odb::dbBlockage_create $::block {*}$place }]
+            set existing [lock_existing_cells]
+            detailed_placement
+            unlock_cells $existing
+            foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+            dict for {name inst} $cells {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                    touch $net
+                    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                }
+            }
+            end_incremental_route
+        }
+        puts "$::eco: route try $try: pins shut in on [llength $clear] cells, [dict size $cells] new cells move: [dict keys $cells]"
+    }
+    error "eco: pins still shut in after six tries"
+}
+
+# Setup, hold and limits on extracted wires, in rounds of repair and routing. The router's own
+# repair loop cannot serve here: its placement check fails on cells under the held clock wires.
+proc repair_on_wires {setup_margin hold_margin} {
+    for {set round 1} {$round <= 3} {incr round} {
+        extract_parasitics -for_timing -ext_model_file $::extraction_rules
+        set before [scene_slacks]
+        global_route -start_incremental
+        set snapshot [free_snapshot]
+        repair_design -cap_margin $::cap_margin -slew_margin $::slew_margin
+        repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+        repair_timing -hold -hold_margin $hold_margin
+        detailed_placement
+        set changed [changed_since $snapshot]
+        foreach net $changed { odb::dbWire_destroy [$net getWire] }
+        end_incremental_route
+        # Repair takes the wires off the nets that it tries, also where it then takes the change back.
+        set bare [llength [unrouted_nets]]
+        puts "$::eco: repair round $round: [llength $changed] nets changed, $bare nets without wires routed again"
+        if {!$bare} break
+        route_reaching_pins
+        route_antennas
+    }
+    extract_parasitics -for_timing -ext_model_file $::extraction_rules
+}
+
+# Signal nets with two pins or more and no wire
+proc unrouted_nets {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend nets $net }
+    }
+    return $nets
+}
+
+# Clock halos. A wire routed on the track beside a clock wire adds its coupling to the clock's load,
+# which sign-off counts as grounded capacitance: in a trial with the clock wires held, ECO nets run
+# along a trunk moved 215 ps of arrival at the sinks below it. While the router runs, the tracks on
+# either side of each clock segment are blocked, except where a wire that stays as it is lies
+# already (with a spacing around it), and in the places given in clear. Returns the obstructions,
+# for clear_clock_halos.
+proc clock_halos {{except {}} {clear {}}} {
+    set tech [[ord::get_db] getTech]
+    set clock_rects {}
+    set clock_pads {}
+    set kept_rects {}
+    foreach net [$::block getNets] {
+        set type [$net getSigType]
+        if {$type in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        foreach shape [wire_shapes $net] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape kind name x y
+                set via [$tech findVia $name]
+                if {$via eq "NULL"} { set via [$::block findVia $name] }
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {[$layer getType] ne "ROUTING"} continue
+                    set pad [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+                    if {$type eq "CLOCK"} {
+                        dict lappend clock_pads [$layer getName] $pad
+                    } else {
+                        dict lappend kept_rects [$layer getName] $pad
+                    }
+                }
+                continue
+            }
+            set layer [lindex $shape 0]
+            if {$type eq "CLOCK"} {
+                if {[lsearch -exact $except [$net getName]] < 0} { dict lappend clock_rects $layer [lrange $shape 1 4] }
+            } else {
+                dict lappend kept_rects $layer [lrange $shape 1 4]
+            }
+        }
+    }
+    # supply wires and macros stand too
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia]} continue
+                dict lappend kept_rects [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set macros {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set obstructions {}
+    set clearance 300
+    dict for {name rects} $clock_rects {
+        set layer [$tech findLayer $name]
+        set pitch [$layer getPitch]
+        set spacing [$layer getSpacing]
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        # the halo keeps the layer's spacing from the clock wires themselves
+        set halo {}
+        set clock_set {}
+        foreach rect $rects {
+            lassign $rect x1 y1 x2 y2
+            if {$horizontal} {
+                lappend halo [odb::newSetFromRect $x1 [expr {$y1 - $pitch}] $x2 [expr {$y1 - $spacing}]] \
+                    [odb::newSetFromRect $x1 [expr {$y2 + $spacing}] $x2 [expr {$y2 + $pitch}]]
+            } else {
+                lappend halo [odb::newSetFromRect [expr {$x1 - $pitch}] $y1 [expr {$x1 - $spacing}] $y2] \
+                    [odb::newSetFromRect [expr {$x2 + $spacing}] $y1 [expr {$x2 + $pitch}] $y2]
+            }
+        }
+        foreach rect $rects {
+            lassign $rect x1 y1 x2 y2
+            lappend clock_set [odb::newSetFromRect [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+        }
+        set kept [lmap rect [concat $clear $macros] { odb::newSetFromRect {*}$rect }]
+        if {[dict exists $clock_pads $name]} {
+            foreach rect [dict get $clock_pads $name] {
+                lassign $rect x1 y1 x2 y2
+                lappend kept [odb::newSetFromRect [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+            }
+        }
+        foreach rect [expr {[dict exists $kept_rects $name] ? [dict get $kept_rects $name] : {}}] {
+            lassign $rect x1 y1 x2 y2
+            lappend kept [odb::newSetFromRect [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+        }
+        set free [odb::subtractSet [odb::orSets $halo] [odb::orSets [concat $kept $clock_set]]]
+        foreach rect [odb::getRectangles $free] {
+            if {[$rect dx] <= 0 || [$rect dy] <= 0} continue
+            lappend obstructions [odb::dbObstruction_create $::block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    return $obstructions
+}
+
+proc clear_clock_halos {obstructions} {
+    foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+}
+
+# End of an incremental global route with the clock wires held: otherwise it takes parts of clock
+# wires off to reroute them with the nets around a crowded place, and splits their segments.
+proc end_incremental_route {{except {}} args} {
+    set clock_wires [hold_clock_wires $except]
+    global_route -end_incremental {*}$args
+    release_clock_wires $clock_wires
+}

@@ -9,6 +9,14 @@ source [file dirname [info script]]/eco_reuse.tcl
 
 set eco $::env(ECO_NAME)
 set budget [expr {[info exists ::env(ECO_BUDGET)] ? $::env(ECO_BUDGET) : 400}]
+
+# Room for new cells: distance from its aim past which a new cell may get room (dbu), the radius
+# around its aim in which existing logic cells may then move (dbu), and the most that may be freed
+# in one stage. Room is off by default: in run eco_03 it brought 8 of 104 far cells of ECO B nearer
+# for 19 existing cells moved, and setup came out 0.04 ns worse (ECO_ROOM_RADIUS=10000 turns it on).
+set room_distance 15000
+set room_radius [expr {[info exists ::env(ECO_ROOM_RADIUS)] ? $::env(ECO_ROOM_RADIUS) : 0}]
+set room_budget 150
 set started [clock seconds]
 interp recursionlimit {} 20000
 
@@ -31,6 +39,7 @@ set arrivals_before [clock_arrivals]
 remove_fillers
 set start_cells [cell_snapshot]
 set start_wires [wire_snapshot]
+set start_clock_wires [clock_wire_snapshot]
 set start_nets {}
 foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
 
@@ -102,10 +111,35 @@ puts "$eco: [llength $eco_added] cells added, $swept cells swept"
 place_new_cells [added_cells]
 foreach inst [concat $new_registers $reclocked] { join_clock_leaf new $inst }
 place_new_cells [added_cells gates]
+set aims [cell_places [added_cells]]
 set existing [lock_existing_cells]
 detailed_placement
 unlock_cells $existing
 check_placement -verbose
+set placed_distances [report_aims $aims legalized]
+
+# The rows next to the changed logic are full, and with every existing cell locked the legalizer
+# put a new cell 259 um from its aim. Where a new cell lands further than room_distance away, the
+# logic cells within room_radius of its aim may make way by short moves, which count against the
+# budget; clock cells and registers stay, since their clock wires are held.
+set room_moves 0
+set far [far_cells $aims $room_distance]
+if {[llength $far] && $room_radius > 0} {
+    set movable [room_cells $aims $far $room_radius $room_budget]
+    foreach inst $far { $inst setLocation {*}[dict get $aims [$inst getName]] }
+    set existing [lock_existing_cells $movable]
+    detailed_placement
+    unlock_cells $existing
+    check_placement -verbose
+    foreach inst $movable {
+        lassign [dict get $start_cells [$inst getName]] master x y orient
+        if {[list {*}[$inst getLocation] [$inst getOrient]] eq [list $x $y $orient]} continue
+        incr room_moves
+        foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+    }
+    puts "$eco: [llength $far] new cells further than [expr {$room_distance / 1000.0}] um from their aims, [llength $movable] existing cells free to make way, $room_moves moved"
+    set placed_distances [report_aims $aims "with room"]
+}
 
 # scan chains of the new flip-flops, from their legal places
 foreach inst $new_registers {
@@ -139,36 +173,62 @@ unlock_cells $existing
 release_existing $held
 check_placement -verbose
 
-# routing of the nets whose pins changed
+# Routing of the nets whose pins changed, with every clock net held as routed. The new flip-flops'
+# clock pins stay off their leaves until the rest is routed, so that a leaf then gains only its
+# branch while everything around it stands.
 foreach net [touched_nets] {
+    if {[$net getSigType] eq "CLOCK"} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
+set branches {}
+foreach inst [added_cells registers] {
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+        lappend branches [list $pin [$pin getNet]]
+        $pin disconnect
+    }
+}
+end_incremental_route {} -congestion_report_file $build/route_congestion.rpt
 set clock_held [protect_clock_tree]
-detailed_route -output_drc $build/route_drc.rpt -verbose 0
-for {set round 0} {$round < 3} {incr round} {
-    set antenna_count [check_antennas -report_file $build/route_antenna.rpt]
-    if {!$antenna_count} break
-    repair_antennas $antenna_diode -ratio_margin 30
-    detailed_route -output_drc $build/route_drc.rpt -verbose 0
+route_reaching_pins
+
+# branches to the new flip-flops
+if {[llength $branches]} {
+    global_route -start_incremental
+    foreach branch $branches {
+        lassign $branch pin leaf
+        $pin connect $leaf
+    }
+    # The global router would take the leaves' wires off to reroute them; held there, they keep
+    # them, and the detailed router only adds the branches.
+    set leaves [lsort -unique [lmap branch $branches { [lindex $branch 1] getName }]]
+    end_incremental_route
+    route_reaching_pins $leaves
 }
 
-# The reroute can take an existing net past a limit: a net of 1,500 um around the exponent banks
-# went from 210 to 360 fF when the router moved it to make room. Such nets are repaired with the
-# new logic; they get buffers, while their drivers and loads stay as they are.
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-set over_limit [pin_nets [electrical_violations $build/route_drv.rpt]]
-foreach name $over_limit { dict set ::eco_touched $name 1 }
-puts "$eco: [llength $over_limit] nets over an electrical limit after routing"
+# From here on the leaves are held with their branches too, and the new flip-flops keep their places.
+set new_flops [added_cells registers]
+foreach inst $new_flops {
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+}
+set clock_changes [clock_wire_changes $start_clock_wires]
+foreach change $clock_changes { puts "$eco: clock net [lindex $change 0] [lindex $change 1]: [lindex $change 2] shapes removed, [lindex $change 3] added" }
+route_antennas
+
+# The reroute can take a net past the margins that the flow keeps: a net of 1,500 um around the
+# exponent banks went from 210 to 360 fF when the router moved it to make room. Every net that the
+# ECO created or rerouted is held to them, and one past them gets buffers while its driver and loads
+# stay as they are.
+repair_margins routed
 
 # Setup, hold and limits on extracted wires, on the new logic and the nets it touched first. Where
 # that leaves a miss, the existing cells on the failing paths may change too, within the budget.
 set held [hold_existing]
 set existing [lock_existing_cells]
-repair_routed $new_cell_margin $hold_margin $extraction_rules
+repair_on_wires $new_cell_margin $hold_margin
 unlock_cells $existing
 release_existing $held
-extract_parasitics -for_timing -ext_model_file $extraction_rules
 set timing_repaired [scene_slacks]
 puts "$eco: after repair of the new cells: [join [lmap {key slack} $timing_repaired { format {%s %.3f} $key $slack }] {, }]"
 if {![timing_met $timing_repaired]} {
@@ -177,11 +237,16 @@ if {![timing_met $timing_repaired]} {
     puts "$eco: [llength $free] existing cells on failing paths may change"
     set held [hold_existing $free]
     set existing [lock_existing_cells $free]
-    repair_routed $setup_margin $hold_margin $extraction_rules
+    repair_on_wires $setup_margin $hold_margin
     unlock_cells $existing
     release_existing $held
 }
+repair_margins repaired
 release_existing $clock_held
+foreach inst $new_flops {
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 0
+}
 check_placement -verbose
 
 # fill and checks
@@ -214,17 +279,46 @@ write_scan_report $build/scan.rpt
 # figures against the start database
 lassign [compare_cells $start_cells $build/changed_cells.txt] moved resized removed
 set rerouted [llength [compare_wires $start_wires]]
-set clock_nets [compare_wires $start_wires CLOCK]
-set clock_rerouted [llength $clock_nets]
+set final_distances [report_aims $aims final]
+set clock_changes [clock_wire_changes $start_clock_wires]
+set clock_nets [lmap change $clock_changes { lindex $change 0 }]
+set clock_rerouted [llength [lsearch -all -index 1 $clock_changes changed]]
+set clock_branches [llength [lsearch -all -index 1 $clock_changes branch]]
+
+# electrical margins on what the ECO created or rerouted
+set eco_nets [eco_signal_nets]
+set eco_shares [limit_shares $eco_nets]
+set worst_cap 0.0
+set worst_slew 0.0
+dict for {name share} $eco_shares {
+    lassign $share cap slew
+    if {$cap > $worst_cap} { set worst_cap $cap; set worst_cap_net $name }
+    if {$slew > $worst_slew} { set worst_slew $slew; set worst_slew_net $name }
+}
+set eco_past [nets_past_margin $eco_shares]
+set rerouted_signal [llength $eco_nets]
+foreach entry $eco_past { puts [format "%s: %s at %.1f %% of its capacitance limit and %.1f %% of its slew limit" $eco {*}[lrange $entry 0 0] [expr {[lindex $entry 1] * 100}] [expr {[lindex $entry 2] * 100}]] }
+if {[info exists worst_cap_net]} { puts [format "%s: highest capacitance share %.1f %% on %s, highest slew share %.1f %% on %s" $eco [expr {$worst_cap * 100}] $worst_cap_net [expr {$worst_slew * 100}] $worst_slew_net] }
 # Clock nets that the router moved, with the change of clock arrival at the sinks below them
 set arrivals_after [clock_arrivals]
 set clock_shift 0.0
+set shifts {}
 dict for {name arrival} $arrivals_before {
-    if {[dict exists $arrivals_after $name]} { set clock_shift [expr {max($clock_shift, abs([dict get $arrivals_after $name] - $arrival))}] }
+    if {[dict exists $arrivals_after $name]} {
+        set shift [expr {abs([dict get $arrivals_after $name] - $arrival)}]
+        set clock_shift [expr {max($clock_shift, $shift)}]
+        lappend shifts [list $name $arrival [dict get $arrivals_after $name] $shift]
+    }
+}
+foreach entry [lrange [lsort -real -decreasing -index 3 $shifts] 0 9] {
+    lassign $entry name before after shift
+    set leaf [[[[$block findInst $name] findITerm CLK] getNet] getName]
+    puts [format "%s: clock arrival at %s on %s: %.4f ns -> %.4f ns" $eco $name $leaf $before $after]
 }
 set clock_lines {}
-foreach net $clock_nets {
-    set leaf [expr {[info exists eco_clock_leaves] && [dict exists $eco_clock_leaves $net] ? "took a new flip-flop" : "moved by the router"}]
+foreach change $clock_changes {
+    lassign $change net kind removed added
+    set leaf [expr {$kind eq "branch" ? "took a new flip-flop and gained $added shapes" : "changed: $removed shapes removed, $added added"}]
     set before [expr {[dict exists $start_wires $net] ? [lindex [dict get $start_wires $net] 0] / 1000.0 : 0}]
     set after [expr {[[$block findNet $net] getWire] eq "NULL" ? 0 : [[[$block findNet $net] getWire] getLength] / 1000.0}]
     set shift 0.0
@@ -234,7 +328,7 @@ foreach net $clock_nets {
             set shift [expr {max($shift, abs([dict get $arrivals_after $name] - [dict get $arrivals_before $name]))}]
         }
     }
-    lappend clock_lines [format "clock net %s rerouted, %s, %.1f um -> %.1f um of wire, clock arrival at its sinks moved by up to %.1f ps" \
+    lappend clock_lines [format "clock net %s %s, %.1f um -> %.1f um of wire, clock arrival at its sinks moved by up to %.1f ps" \
         $net $leaf $before $after [expr {$shift * 1000}]]
 }
 foreach line $clock_lines { puts "$eco: $line" }
@@ -253,8 +347,16 @@ set figures [list \
     budget_used [expr {$moved + $resized}] \
     budget $budget \
     nets_rerouted $rerouted \
-    clock_nets_rerouted $clock_rerouted \
+    clock_nets_changed $clock_rerouted \
+    clock_leaves_branched $clock_branches \
     clock_arrival_shift_ps [format %.1f [expr {$clock_shift * 1000}]] \
+    new_cells_aim_worst_um [format %.1f [tcl::mathfunc::max 0 {*}$final_distances]] \
+    new_cells_aim_mean_um [format %.2f [expr {[llength $final_distances] ? [tcl::mathop::+ {*}$final_distances] / [llength $final_distances] : 0}]] \
+    room_moves $room_moves \
+    eco_nets $rerouted_signal \
+    eco_nets_past_margins [llength $eco_past] \
+    eco_worst_cap_pct [format %.1f [expr {$worst_cap * 100}]] \
+    eco_worst_slew_pct [format %.1f [expr {$worst_slew * 100}]] \
     eco_paths_setup [expr {$eco_setup eq "" ? "none" : [format %.3f $eco_setup]}] \
     eco_paths_hold [expr {$eco_hold eq "" ? "none" : [format %.3f $eco_hold]}] \
     drc $drc_count \
@@ -297,6 +399,10 @@ stream_gds $build/final.gds $platform/sg13g2.lyt [list \
 set failures {}
 if {$moved + $resized > $budget} { lappend failures "[expr {$moved + $resized}] existing cells moved or resized, over $budget" }
 if {$drc_count} { lappend failures "$drc_count routing violations" }
+set bare [unrouted_nets]
+if {[llength $bare]} { lappend failures "[llength $bare] nets without wires: [lrange [lmap net $bare { $net getName }] 0 4]" }
+if {$clock_rerouted} { lappend failures "$clock_rerouted clock nets changed: [lrange [lmap change $clock_changes { if {[lindex $change 1] eq {changed}} { lindex $change 0 } else continue }] 0 4]" }
+if {[llength $eco_past]} { lappend failures "[llength $eco_past] nets created or rerouted past $cap_margin % of capacitance or $slew_margin % of slew in hand" }
 if {$antenna_count} { lappend failures "$antenna_count antenna violations" }
 if {[llength $differ]} { lappend failures "[llength $differ] register, gate or macro inputs differ from the new netlist or could not be compared" }
 dict for {key slack} $timing_after {

@@ -183,8 +183,9 @@ the specification.
        already waits for that child's next flit, so the tree stalls.
      - serious
      - A newly set mask bit releases the wait and zeroes the child's
-       operand at once, even mid-particle. Its FIFO is flushed, its later
-       flits are discarded and credited back, and the interrupted particle
+       operand at once, even mid-particle. Its FIFO drains one flit a
+       cycle, its later flits are discarded and credited back, and the
+       interrupted particle
        is posted for retry with its exponent word unchanged (integration,
        Child failure). Built in the second stepping.
      - step2 ``test=mask``, ``test=mask_cross``, ``test=model_mask``; model

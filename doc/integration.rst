@@ -117,9 +117,12 @@ Child failure (second stepping)
 The second stepping adds a three-bit child mask in ``CTRL[7:5]``. The board
 sets a child's mask bit when that child fails, at any time and also in the
 middle of a particle. A newly set bit releases the merge's wait for that
-child at once and zeroes its operand from then on. Its FIFO is flushed, and
-every flit of it that the merge had not taken is discarded and credited
-back, later flits included. If the merge was in the middle of a particle
+child at once and zeroes its operand from then on. Its FIFO then drains one
+flit a cycle: every flit that the merge had not taken is discarded and
+credited back, later flits included, so a child that keeps sending sees its
+credits return at one a cycle. The board clears the bit only once the block
+is idle, every credit is back and the write of ``CTRL`` has completed
+(interface, Clearing a mask bit). If the merge was in the middle of a particle
 that included that child, the particle is posted for retry with its
 exponent word unchanged, and the board discards its sum and reissues it as
 for any retry. The interface document (Second stepping, Child mask) gives

@@ -55,6 +55,32 @@ proc missing_shapes {first second} {
     return $missing
 }
 
+# Segments of lost that collinear segments of gained on the same layer and track cover. A branch may
+# join a segment in its middle, and the router then writes it as two pieces with the same metal.
+proc uncovered {lost gained} {
+    set left {}
+    foreach shape $lost {
+        if {[lindex $shape 0] ne "wire"} { lappend left $shape; continue }
+        lassign $shape kind layer x1 y1 x2 y2
+        set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+        set pieces {}
+        foreach other $gained {
+            lassign $other other_kind other_layer a1 b1 a2 b2
+            if {$other_kind ne "wire" || $other_layer ne $layer} continue
+            if {$horizontal && $b1 == $y1 && $b2 == $y2} { lappend pieces [list $a1 $a2] }
+            if {!$horizontal && $a1 == $x1 && $a2 == $x2} { lappend pieces [list $b1 $b2] }
+        }
+        set from [expr {$horizontal ? $x1 : $y1}]
+        set to [expr {$horizontal ? $x2 : $y2}]
+        foreach piece [lsort -integer -index 0 $pieces] {
+            lassign $piece start end
+            if {$start <= $from && $end > $from} { set from $end }
+        }
+        if {$from < $to} { lappend left $shape }
+    }
+    return $left
+}
+
 # centre-line length of wire rectangles, whose ends extend by half the width
 proc wire_length {shapes} {
     set length 0
@@ -146,6 +172,10 @@ proc check_wires {step1_path step2_path classes_path} {
 
         set lost [missing_shapes $shapes1($name) $shapes2($name)]
         set gained [missing_shapes $shapes2($name) $shapes1($name)]
+        if {[llength $new_loads]} {
+            set split [expr {[llength $lost] - [llength [set lost [uncovered $lost $gained]]]}]
+            if {$split} { puts "clock wires: $name has $split segments split where its branch joins, with the same metal" }
+        }
         set before [microns [dict get $record length]]
         set after [microns [dict get $nets2($name) length]]
         if {[llength $gained] && ![llength $lost] && ![llength $new_loads]} { lappend notes "shapes added without a new load" }

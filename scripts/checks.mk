@@ -201,9 +201,11 @@ CLOCK_WIRES_STEP2_NETLIST = $(CLOCK_NETLIST)
 CLOCK_WIRES_STEP1_SPEF = $(SIGNOFF_OUT)/frn/parasitics/$(1).spef
 CLOCK_WIRES_STEP2_SPEF = $(CLOCK_SPEF_DIR)/$(1).spef
 CLOCK_WIRES_CORNERS = $(CLOCK_CORNERS)
-# percent of step1's arrival at a pin: rerouted neighbours moved arrivals below unchanged clock wires
-# by up to 3.2 % in release 1.0 (verification, Clock wires of the second stepping)
-CLOCK_SHIFT_LIMIT = 4
+# Percent of step1's arrival at a pin, beyond what a new load explains. Rerouted neighbours moved
+# arrivals below unchanged clock wires by up to 3.2 % in release 1.0; with the tracks beside the
+# held clock wires blocked during the ECO route, what is left (wires that cross them) was 1.2 % on
+# the flow's views (verification, Clock wires of the second stepping).
+CLOCK_SHIFT_LIMIT = 2
 CLOCK_WIRES_DUMP = $(LAYOUT_TOOL) -threads 1 -no_init -no_splash -exit scripts/clock_wires.tcl
 CHECK_CLOCK_WIRES = tclsh scripts/check_clock_wires.tcl
 

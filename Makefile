@@ -247,6 +247,7 @@ signoff-slack: $(BUILD)/final.gds
 # the project's own sign-off scripts: signoff-scripts and one target per check
 include scripts/checks.mk
 include scripts/density.mk
+include scripts/hold.mk
 
 # bounded and inductive proofs that the two surviving mutants are invisible at the ports
 include tests/formal/formal.mk

@@ -35,12 +35,13 @@ proc percentile {values fraction} {
     set sorted [lsort -real $values]
     format %.3f [lindex $sorted [expr {int(round($fraction * ([llength $sorted] - 1)))}]]
 }
-proc window_counts {values} {
+proc window_counts {values {weights {}}} {
     set counts [lrepeat [expr {[llength $::windows] + 1}] 0]
-    foreach value $values {
+    foreach value $values weight $weights {
+        if {$weight eq ""} { set weight 1 }
         set index 0
         while {$index < [llength $::windows] && $value >= [lindex $::windows $index]} { incr index }
-        lset counts $index [expr {[lindex $counts $index] + 1}]
+        lset counts $index [expr {[lindex $counts $index] + $weight}]
     }
     return $counts
 }
@@ -220,13 +221,13 @@ dict for {name file} $parasitics {
     set classes [lsort -unique [lmap {endpoint path} $worst { dict get $path class }]]
     foreach class $classes {
         set paths [lmap {endpoint path} $worst { if {[dict get $path class] ne $class} continue; set path }]
-        set cell_count 0
-        foreach path $paths { incr cell_count [llength [dict get $cells_at [dict get $path endpoint]]] }
+        set cells [lmap path $paths { llength [dict get $cells_at [dict get $path endpoint]] }]
+        set cell_count [tcl::mathop::+ {*}$cells]
         set without [lmap path $paths { expr {([dict get $path slack] - [dict get $path cell_delay]) * 1e9} }]
         set term [lmap path $paths { expr {([dict get $path capture] + [dict get $path crpr] - [dict get $path launch]) * 1e9} }]
-        puts [format "hold: %s %s %s: %d cells, %d endpoints, windows %s, clock term p50 %s p90 %s, launch p50 %s, capture p50 %s, library hold p50 %s, slack p50 %s" \
+        puts [format "hold: %s %s %s: %d cells, %d endpoints, windows %s endpoints, %s cells, clock term p50 %s p90 %s, launch p50 %s, capture p50 %s, library hold p50 %s, slack p50 %s" \
             $mode $name $class $cell_count [llength $paths] [join [window_counts $without] /] \
-            [percentile $term 0.5] [percentile $term 0.9] \
+            [join [window_counts $without $cells] /] [percentile $term 0.5] [percentile $term 0.9] \
             [percentile [lmap path $paths { expr {[dict get $path launch] * 1e9} }] 0.5] \
             [percentile [lmap path $paths { expr {[dict get $path capture] * 1e9} }] 0.5] \
             [percentile [lmap path $paths { expr {[dict get $path margin] * 1e9} }] 0.5] \

@@ -317,8 +317,8 @@ foreach entry [lrange [lsort -real -decreasing -index 3 $shifts] 0 9] {
 }
 set clock_lines {}
 foreach change $clock_changes {
-    lassign $change net kind removed added
-    set leaf [expr {$kind eq "branch" ? "took a new flip-flop and gained $added shapes" : "changed: $removed shapes removed, $added added"}]
+    lassign $change net kind shapes_removed shapes_added
+    set leaf [expr {$kind eq "branch" ? "took a new flip-flop and gained $shapes_added shapes" : "changed: $shapes_removed shapes removed, $shapes_added added"}]
     set before [expr {[dict exists $start_wires $net] ? [lindex [dict get $start_wires $net] 0] / 1000.0 : 0}]
     set after [expr {[[$block findNet $net] getWire] eq "NULL" ? 0 : [[[$block findNet $net] getWire] getLength] / 1000.0}]
     set shift 0.0

@@ -315,7 +315,7 @@ node: verification, Second stepping.
        which clock leaves and scan chains they join, and their budget.
      - low
      - Plan, Second stepping.
-     - the ECO stages' reports (run records eco_01 and eco_02)
+     - the ECO stages' reports (run records eco_01, eco_02 and eco_03)
 
 The protocol models found further cases that no review had listed, such as
 a host write that waits for its bank while the particle of its pid opens.

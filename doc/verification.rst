@@ -534,7 +534,9 @@ the width) and its vias (name and origin), special wires alike, and compared
 with ``step1``'s shape by shape. A net whose shapes and loads are equal
 passes. A leaf whose loads include an instance that ``step1`` lacks may gain
 shapes if it keeps all of ``step1``'s, and the script prints the length of
-the added branch. A load that takes the cell and place of one that vanished
+the added branch. Where the branch joins a segment in its middle, the router
+writes that segment as two collinear pieces of the same width that cover it,
+and the script counts it as kept. A load that takes the cell and place of one that vanished
 is a register renamed by synthesis (ECO B's ``u_merge.enable_held``) and
 counts as the same load. Everything else fails: a shape removed or changed,
 a shape added without a new load, a clock net missing or new, a changed
@@ -558,7 +560,7 @@ difference are lumped. On ``clknet_leaf_85_clk``, which took
 ``u_merge.interrupted`` in release 1.0, the explained 4.7 ps matched the
 leaf's own stage change of 4.9 ps at the slow corner (3.2 against 3.4 ps at
 typical, 2.2 against 2.4 ps at fast). The rest of a shift must stay within
-4 % of ``step1``'s arrival at that pin, and any pin below a changed net
+2 % of ``step1``'s arrival at that pin, and any pin below a changed net
 fails.
 
 The limit comes from what rerouted neighbours do to clock wires that did
@@ -594,13 +596,15 @@ nets (``tclsh scripts/check_clock_wires.tcl coupling``) and let
      - 3.15 %
      - ``u_expo.g_capture[0].word[0]``
 
-The share is nearly the same at every corner, so the limit is a share, 4 %,
-a quarter above the worst. Note that coupling alone moves arrivals nearly as
-far as release 1.0's whole change did (below), so the arrival limit only
-catches gross changes, and the wire comparison is the exact test. Holding
-the clock wires during the ECO route does not remove this shift. Keeping
-new wires off the tracks next to clock wires is the likely remedy, and has
-not been tried.
+The share is nearly the same at every corner, so the limit is a share.
+Holding the clock wires during the ECO route does not remove this shift, so
+the ECO stages of release 1.1 also block the tracks beside every clock wire
+while the router runs (run record eco_03). What is left comes from ECO wires
+that cross clock wires on the layers above and below: 1.16 % of the arrival
+at most on the flow's views of eco_03 at the slow corner, and the sign-off
+figures below. The limit of 2 % lies between that and release 1.0's 3 %, so
+the check fails if the tracks beside the clock wires are ever left open
+again. The wire comparison stays the exact test.
 
 Release 1.0 and the stage's figure
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -704,3 +708,42 @@ without the fault.
 The check does not cover the scan shift mode, which shares the trees, or
 the early arrival, and its STA has no crosstalk delay. The explained load is
 lumped at the leaf's driver.
+
+Release 1.1
+^^^^^^^^^^^
+
+``make signoff`` of release 1.1 (commit 8cfa613, run eco_03) ran the check on
+sign-off's netlists and parasitics at all three corners, and it passed. The
+wires of 1,913 clock nets are as in ``step1``; ``clknet_leaf_85_clk`` and
+``clknet_leaf_2__00397_`` only gained the branches to ECO B's flip-flops
+(12.0 and 8.6 um), and one segment of the first is written as two pieces
+where its branch joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - largest shift
+     - slow
+     - typical
+     - fast
+   * - below unchanged nets (7,371 pins)
+     - +22.4 ps (1.18 %)
+     - +8.7 ps (1.14 %)
+     - +8.5 ps (1.09 %)
+   * - at ``u_merge.root_result``, below a leaf with a new load
+     - +26.7 ps
+     - +17.0 ps
+     - +11.2 ps
+   * - of that, explained by the new load
+     - 10.7 ps
+     - 7.0 ps
+     - 4.7 ps
+   * - existing pins of ``clknet_leaf_85_clk``, explained
+     - +15.2, 5.0 ps
+     - +10.0, 3.3 ps
+     - +6.6, 2.3 ps
+
+What the loads do not explain is the coupling of ECO wires that cross clock
+wires, the same at the leaves as elsewhere, and stays below 1.2 % of the
+arrival.

@@ -19,57 +19,62 @@ child mask in `CTRL[7:5]`.
 
 ![layout of the routed block, SRAM column on the east, keep-out at the north-east corner](runs/route_04_small.png)
 
-**Status.** Release 1.0 is commit 910e757 (tag `v1.0`); the commits after
-it change only documents and run records. Both revisions give `SIGNOFF
-PASS` from one `make signoff RECORD=1` in a clean clone of commit
-910e757, which rebuilt `step1` from the RTL (run route_04, the frozen
-database of the second stepping), cut `step2` from it by the ECO stages
-(run eco_02), ran the whole sign-off of `frn` and `frn_eco` (DRC with the
-kit's extra rules), and ran every own script and the hand-off views' check
-on both layouts; all passed. `signoff run --release` then passed on both
-configurations in the same clone (`make signoff-release`), with
-`signoff/pending` empty. Every figure below comes from runs route_04 and
-eco_02 of commit 910e757.
+**Status.** Release 1.1 is commit 8cfa613; release 1.0 was commit 910e757.
+Both revisions give `SIGNOFF PASS` from one `make signoff RECORD=1` in a
+clean clone of commit 8cfa613 with an empty build folder, which rebuilt
+`step1` from the RTL (identical to run route_04, the frozen database of the
+second stepping), cut `step2` from it by the ECO stages (run eco_03), ran
+the whole sign-off of `frn` and `frn_eco` (DRC with the kit's extra rules),
+and ran every own script, the clock wire check included, and the hand-off
+views' check on both layouts; all passed. `signoff run --release` then
+passed on both configurations in the same clone (`make signoff-release`),
+with `signoff/pending` empty. The commits after 8cfa613 add run records,
+documents and the hold-cell analysis (`make hold-cells`), and mend one
+figure of the ECO stage's report (commit 6d87ace; `make step2` at that
+commit gave the same `final.def`). Every figure below comes from the release 1.1 run: route_04
+for `step1` and eco_03 for `step2`.
 
 ## Targets and results
 
-| target | specification | `step1` (route_04) | `step2` (eco_02) |
+| target | specification | `step1` (route_04) | `step2` (eco_03) |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow 1.08 V 125 C | setup +1.396 ns, TNS 0 | setup +1.244 ns, TNS 0 |
-| hold | 50 ps uncertainty, all corners, both modes | +0.107 ns worst (fast) | +0.104 ns worst (fast) |
+| core clock | 115 MHz (8.695 ns), slow 1.08 V 125 C | setup +1.396 ns, TNS 0 | setup +1.164 ns, TNS 0 |
+| hold | 50 ps uncertainty, all corners, both modes | +0.107 ns worst (fast) | +0.107 ns worst (fast) |
 | APB clock | 50 MHz, asynchronous | met; crossings bounded at 8.695 ns both ways | met |
 | scan shift | 25 MHz, 8 chains | setup +18.1 ns; 7 chains of 904 and 1 of 903, all shifted | chain 5 holds 906, all shifted |
 | throughput | six interactions per cycle, 690 M/s, at six lanes; four to six lanes accepted | 460 M/s at four lanes (lane rate 1.0): four lanes come nearest the 32,000-cell plan (synth_01) | 460 M/s |
 | reduction | one particle every 8 cycles | 8.0 cycles per particle | 8.0 |
 | merge latency | at most 11 cycles | 8 cycles | 8 cycles |
-| size | about 32,000 cells; at most 64,000 | 32,277 synthesized (30,765 logic cells), 41,428 placed | 32,325 synthesized, 41,745 placed |
+| size | about 32,000 cells; at most 64,000 | 32,277 synthesized (30,765 logic cells), 41,428 placed | 32,325 synthesized, 41,754 placed |
 | outline | die area 3,055,700 to 3,056,700 um2, aspect 1.4, 46% start | die 1480.80 x 2063.88 um, 3,056,194 um2; core 1440.48 x 2018.52 um, 46.0% | same outline |
 | keep-out | about 6% at the north-east corner, nothing below TopMetal1 | 362.88 x 506.52 um, 6.01%; no row within 1.92 um | unchanged |
-| port-register skew | sign-off's 0.5 ns (`clk`), 0.6 ns (`apb_pclk`), 1.2 ns (shift) | 0.138 ns worst (func and shift, slow) | 0.149 ns worst |
-| clock tree | IHP fanout limit 8 | a buffer at each clock pin, then 1,743 buffers on 1,355 leaves of at most 6 sinks; latency 1.83 ns, skew 0.25 ns | tree unchanged, 2 sinks added |
-| electrical | Liberty's slew, capacitance and fanout limits | worst capacitance 276.5 of 300 fF | worst 287.8 of 300 fF |
-| static IR drop | 3% per rail | 0.047% (0.56 mV), feed points at 150 um | 0.047% (0.57 mV) |
-| current density | within the technology LEF | worst 0.256 of a limit (Metal1 rail) | worst 0.270 of a limit |
-| metal density | no window over a maximum | Activ 35.3%, metals at most 31.5% (limits 65%, 75%) | Activ 35.3%, metals at most 31.6% |
+| port-register skew | sign-off's 0.5 ns (`clk`), 0.6 ns (`apb_pclk`), 1.2 ns (shift) | 0.138 ns worst (func and shift, slow) | 0.144 ns worst |
+| clock tree | IHP fanout limit 8 | a buffer at each clock pin, then 1,743 buffers on 1,355 leaves of at most 6 sinks; latency 1.83 ns, skew 0.25 ns | tree and its wires unchanged, 2 sinks added on branches of 8.6 and 12.0 um |
+| electrical | Liberty's slew, capacitance and fanout limits | worst capacitance 276.5 of 300 fF | worst 293.3 of 300 fF, on a net that the ECOs did not reroute; nets that they created or rerouted at most 84.8% of capacitance and 88.7% of slew limits |
+| static IR drop | 3% per rail | 0.047% (0.56 mV), feed points at 150 um | 0.047% (0.56 mV) |
+| current density | within the technology LEF | worst 0.256 of a limit (Metal1 rail) | worst 0.260 of a limit |
+| metal density | no window over a maximum | Activ 35.3%, metals at most 31.5% (limits 65%, 75%) | Activ 35.4%, metals at most 31.6% |
 | power | (not a target) | 34.2 mW at typical on the workload, 7.2 mW by sign-off's clock figure | 34.3 mW |
 | DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
 | ECO budget | at most 400 existing instances moved or resized per ECO | | ECO A 0, ECO B 0 |
-| hand-off views | the plan's bound of 10 ps on an optimistic model figure | at most +2.2 ps (slow), +1.9 (typical), +1.4 (fast) | the same |
+| clock wires of `step2` | the clock tree kept as built | | 1,913 of 1,915 clock nets as in `step1`, 2 leaves with a branch added; arrival at existing sinks at most +26.7 ps (slow), 10.7 ps of it the new load |
+| hand-off views | the plan's bound of 10 ps on an optimistic model figure | at most +2.2 ps (slow), +1.9 (typical), +1.4 (fast) | +2.2, +2.0, +1.4 ps |
 | coverage | 90% lines and branches | 99.75% lines, 98.63% branches | 99.75%, 98.63% |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; both survivors proved invisible at the ports | 30 of 30, 19 of 20; the survivor proved invisible too |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review
-table, with the second stepping's review (ER1 to ER10); both protocol
-models; the RTL and testbench of `step1`, frozen; the second stepping's
+table, with the second stepping's review (ER1 to ER10); the protocol
+models, with ECO B's drain as built; the RTL and testbench of `step1`, frozen; the second stepping's
 patches in `eco/` (RTL, reference model, testbench) and its ECO stages on the
 routed `step1` database, proved equivalent to the patched RTL; constraints
 for both modes; the flow from synthesis to GDS; the whole sign-off of both
 revisions from one `make signoff` in a clean checkout, and their release
 runs; the project's own scripts on both layouts (scan shift, four-state
 reset, current density, clock slew, floorplan and keep-out targets, metal
-density), each seen to fail on a planted fault and registered with the
+density, and for `step2` its clock wires against `step1`'s), each seen to
+fail on a planted fault and registered with the
 sign-off run; proofs that the two surviving mutants cannot be seen at the
 ports; hand-off views for each revision, built by make, and their check
 against the layout, which passes at every corner and is seen to fail on
@@ -77,45 +82,68 @@ four damaged views. `signoff/pending` is empty.
 
 Open, and weaknesses found on the way:
 
-- The ECO stages leave the clock tree's cells, places and sinks as they
-  were, which is what sign-off's frozen check compares, but the detailed
-  router reroutes some clock wires to make room (10 nets in ECO A, 28 in
-  ECO B), shifting a clock arrival at a sink by up to 50.3 ps (run record
-  eco_02). Holding the clock nets as special wires left the router unable to
-  reach new cells' pins in an earlier attempt, so it was dropped.
-- `step2` loses 0.15 ns of setup against `step1` on a path from
-  `u_regs.ctrl[3]` through ECO B's logic to `u_retry.used[3]`; the
-  legalizer puts some new cells far from where they were aimed, because the
-  rows next to the changed logic are full and existing cells stay locked.
-  The ECO stage's own timing reads +1.388 ns on that layout, 0.14 ns
-  more than sign-off; before the flow extracted with sign-off's slow-corner
-  capacitance the gap was 0.49 ns (run record eco_01).
-- Flip-flops and small gates whose nets cross the row of exponent SRAM
-  banks drive 1,500 to 1,700 um of wire: the worst reaches 276.5 fF in
-  `step1` and 287.8 fF in `step2` against the cells' 300 fF limit at the slow
-  corner. The electrical repair's 15% margin acts on estimated wires, which
-  do not see the detour around the banks; after routing only a broken limit
-  is repaired. The ECO stages repair any net that their reroute takes past a
-  limit (one in ECO A) and fail on any left.
+- Clock wiring through the ECOs: no existing clock wire of `step2` differs
+  from `step1`'s, and the two leaves that took ECO B's flip-flops only gained
+  their branches (run eco_03; `make check-clock-wires`). Clock arrivals at
+  existing sinks still move a little more than the new loads explain: at
+  sign-off's slow corner the load accounts for 5.0 and 10.7 ps at the two
+  leaves, and up to 16.0 ps more comes from upstream, where the ECOs' wires
+  cross clock wires on the layers above and below (22.4 ps, 1.18% of the
+  arrival, below clock nets that took no load). The tracks beside every clock wire are
+  blocked during the ECO route, which took the worst shift from 74.6 ps
+  (release 1.0) to 26.7 ps. The check allows 2% of the arrival.
+- New cells from their aims: the legalization after the first repair, on
+  estimated wires, pushes settled new cells aside to seat repair buffers,
+  so ECO B's worst new cell ends 597 um from its aim (mean 17.9 um), where
+  legalizing alone left 259 um. Short moves of existing cells for room are
+  written but off: in a trial they brought 8 far cells nearer for 19 moves
+  and cost 0.04 ns of setup. `step2` ends 0.232 ns of setup short of
+  `step1` (release 1.0: 0.152 ns), on a path from `u_regs.ctrl[3]` through
+  ECO B's logic, with nets of up to 235 fF, to
+  `u_fifo_child0.g_link.issued[8]`. The ECO stage's own timing reads
+  +1.385 ns, 0.221 ns more than sign-off; the cause of that gap was not
+  analysed.
+- `step1` keeps the net of `u_expo.g_capture[0].word[22]` at 276.5 of
+  300 fF, where a flip-flop in `u_expo` drives 1,500 to 1,700 um round the
+  exponent banks and the flow repaired it on estimated wires only. The next
+  base should repair the margins again on extracted wires after routing and
+  place the capture flip-flops on the side of the banks that they feed. The
+  ECO stages hold every net that they create or reroute to 85% of its
+  capacitance and 90% of its slew limit (worst 84.8% and 88.7% in eco_03),
+  but not the nets whose wires they leave alone: ECO B's wires laid beside
+  `u_expo.g_capture[0].word[20]` took it from 260 to 283 fF on the flow's
+  extraction, and sign-off reads 293.3 of 300 fF (97.8%) on `step2`, where
+  release 1.0 had 287.8. The margin check should cover every net whose
+  extracted capacitance an ECO changes.
+- The routed base carries 1,786 hold cells. Most of the 466 more than
+  route_03 sit at scan, data and port inputs that meet sign-off's hold
+  without them: the flow's 0.1 ns hold margin, meant for the SRAM inputs,
+  acts on every endpoint, and route_04's longer clock tree brought more
+  paths under it (run record route_04_hold). Why scan inputs took 187 more
+  is not explained. The remedy (margin at the SRAM inputs alone, fast-corner
+  extraction for hold repair) goes to the next base, untried.
 - The flow extracts once with the slow corner's capacitance, so its hold at
-  the fast corner reads 14 ps better than sign-off's on `step1` (+0.121 ns in
-  the flow, +0.107 ns at sign-off); the hold margin of 0.1 ns covers it.
-- The clock-pin buffers and the new placement raised the routed base's hold
-  cells from 1,320 (route_03) to 1,786, 418 of them on functional data
-  inputs; the cause was not analysed.
+  the fast corner reads 13 ps better than sign-off's on `step1`; the hold
+  margin covers it.
+- The protocol models now drain a masked child's FIFO one flit a cycle as
+  the RTL does, and the step2 bench holds the drain cases. The models leave
+  out the third child, changes of `CHILD_EN`, a child that sends without
+  credits, the APB crossing and the real FIFO sizes; the credit return
+  bound is checked at depths 3 and 6. A particle that starts in the cycle a
+  clear takes effect misframes, which the board's rule (clear only once the
+  `CTRL` write has completed) avoids and no bench case shows.
+- The bench serves a top of four to six lanes unchanged (define
+  `FRN_LANES`); at five and six lanes all runs pass at RTL level, six lanes
+  at 690.05 M/s (`make bench-lanes`, outside CI). Netlist, four-state and
+  random-start runs were not made at those lane counts.
 - The mutant proofs cover the merge (and, for the idle term, the packer and
   local FIFO) of both revisions; the child FIFOs' mask and drain of ECO B
-  lie outside them and are covered by the step2 bench only.
+  lie outside them and are covered by the step2 bench and the drain model.
 - Five of the review's findings (ER3, ER5, ER7, ER9 and part of ER1) are
   rules of the board, which no block test can show.
 - The equivalence job lets X values of the reference be free (`golden_x:
   dont_care`) where its findings list them.
-- The protocol models (`make model`, outside CI) model the mask of the
-  second stepping as a release of the merge and a flush, not the
-  one-flit-a-cycle drain that ECO B builds; the drain is covered by the
-  step2 bench only.
 
-## Layout of the repository
 ## Layout of the repository
 
 | folder | contents |
@@ -123,10 +151,10 @@ Open, and weaknesses found on the way:
 | `rtl/` | SystemVerilog RTL of `step1`, one module per file, top `frn` (frozen) |
 | `eco/` | the second stepping: RTL and testbench patches, and the make file of its ECO stages |
 | `tb/`, `tests/` | self-checking testbench, reference model, test inputs, own check benches, proofs and fault cases |
-| `model/` | Murphi models of the messages and the exponent pipeline (`make model`, outside CI) |
+| `model/` | Murphi models of the messages, the child FIFO drain and the exponent pipeline (`make model`, outside CI) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the layout flow: setup, floorplan, grid, placement, scan, clock tree, routing, finishing, timing ECO, functional ECO stages, views |
-| `scripts/` | own checks: floorplan targets, scan shift, four-state reset, current density, clock slew, metal density, views against the layout; clock and ECO figures |
+| `scripts/` | own checks: floorplan targets, scan shift, four-state reset, current density, clock slew, clock wires of `step2`, metal density, views against the layout; clock, hold-cell and ECO figures |
 | `signoff/` | sign-off configurations (`frn.toml` for `step1`, `frn_eco.toml` for `step2`, settings both share), locked limits, open items |
 | `doc/` | plan (specification), interface, integration notes, design review, verification |
 | `runs/` | table of runs, run records, layout pictures, sign-off figures |
@@ -147,6 +175,8 @@ that they are installed.
 - Hand-off views and their check: `make views check-views REVISION=step1` (or `step2`)
 - The own scripts on a layout: `make signoff-scripts REVISION=step1` (or `step2`), and their planted faults: `make signoff-script-faults`
 - Proofs that the surviving mutants are invisible at the ports: `make proofs`
+- The bench on tops of five and six lanes (outside CI): `make bench-lanes`
+- Hold cells of a routed base by stage, endpoint and clock skew: `make hold-cells`
 - Protocol models: `make model` (Debian package `rumur`, installed by hand; not in CI)
 
 `build/` holds every result and is never committed; one command rebuilds it

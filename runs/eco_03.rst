@@ -52,7 +52,7 @@ Fixes (commits e3d907b and 8cfa613)
 * The router names the pins that the held wires shut in before it routes.
   The blockages then give way around those cells, and a new cell that is
   shut in again moves to the nearest free place away from where it stood.
-  ECO A moved 9 cells, ECO B 18, over up to five tries.
+  ECO A moved 9 cells once; ECO B made 18 moves of 15 cells over five tries.
 * The router's own repair loop fails its placement check on cells under
   special wires, so the routed repair is a loop of the stage's own: repair
   on extracted wires, legalize the new cells, route the changed nets with

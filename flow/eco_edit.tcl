@@ -1126,6 +1126,61 @@ proc nets_past_margin {shares} {
     return $over
 }
 
+# Resistance of each cut layer as the technology LEF gives it, in ohms a cut. The database holds a
+# tenth of it (2 ohms a Via1 to Via4 cut, against the LEF's 20), and ECO routes step between layers
+# often: in run eco_03 a repair net of 1,150 um with 76 cuts read 653 ohms in the stage and 2,041
+# at sign-off, and the stage read setup 0.221 ns better than sign-off.
+proc set_cut_resistances {lef} {
+    set channel [open $lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set tech [ord::get_db_tech]
+    set layer ""
+    set cut 0
+    set count 0
+    foreach line $lines {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name; set cut 0; continue }
+        if {$layer eq ""} continue
+        if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} { set layer ""; continue }
+        if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1; continue }
+        if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            set db_layer [$tech findLayer $layer]
+            if {$db_layer eq "NULL"} { error "eco: cut layer $layer of $lef is not in the database" }
+            puts "$::eco: cut layer $layer at $ohms ohms, was [$db_layer getResistance]"
+            $db_layer setResistance $ohms
+            incr count
+        }
+    }
+    if {!$count} { error "eco: no cut resistance found in $lef" }
+}
+
+# Extracted capacitance of every signal net with a wire at the slow corner (pF), by layout name
+proc signal_net_caps {} {
+    set scene [sta::find_scene slow]
+    set caps {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {$sta_net eq "" || $sta_net eq "NULL"} { error "eco: no net [$net getName] in the timer" }
+        dict set caps [$net getName] [$sta_net capacitance $scene max]
+    }
+    return $caps
+}
+
+# Signal nets that the ECO neither created nor rerouted whose extracted capacitance changed since
+# the start by more than cap_change (pF), mostly by the coupling of new wires beside them: in run
+# eco_03 such a net went from 260 to 283 fF, and to 97.8 % of its limit at sign-off.
+proc cap_changed_nets {rerouted} {
+    set skip {}
+    foreach name $rerouted { dict set skip $name 1 }
+    set names {}
+    dict for {name cap} [signal_net_caps] {
+        if {[dict exists $skip $name] || ![dict exists $::start_caps $name]} continue
+        if {abs($cap - [dict get $::start_caps $name]) > $::cap_change} { lappend names $name }
+    }
+    return $names
+}
+
 # Antenna repair after a route, up to three rounds
 proc route_antennas {} {
     for {set round 0} {$round < 3} {incr round} {
@@ -1179,13 +1234,15 @@ proc changed_since {snapshot} {
     return $changed
 }
 
-# Nets that the ECO created or rerouted past the flow's margins get buffers, while their drivers and
-# loads stay as they are; the changed nets are routed again.
+# Nets that the ECO created or rerouted, or whose capacitance it changed otherwise, past the flow's
+# margins get buffers, while their drivers and loads stay as they are; the changed nets are routed
+# again.
 proc repair_margins {label} {
     extract_parasitics -for_timing -ext_model_file $::extraction_rules
     set names [eco_signal_nets]
-    set past [nets_past_margin [limit_shares $names]]
-    puts "$::eco: $label: [llength $names] nets created or rerouted, [llength $past] past the margins"
+    set coupled [cap_changed_nets $names]
+    set past [nets_past_margin [limit_shares [concat $names $coupled]]]
+    puts "$::eco: $label: [llength $names] nets created or rerouted, [llength $coupled] others with a changed capacitance, [llength $past] past the margins"
     if {![llength $past]} return
     foreach entry $past {
         lassign $entry name cap slew
@@ -1279,12 +1336,43 @@ proc room_cells {aims far radius limit} {
     lmap entry [lrange [lsort -integer -index 1 $candidates] 0 [expr {$limit - 1}]] { lindex $entry 0 }
 }
 
+# Boxes around the wires and pins of the leaves named, 2 um wider on each side. A leaf that takes a
+# new flip-flop reaches it beside other clock wires: with their halos two tracks wide and more, the
+# router took parts of both leaves' wires off to reach the new sinks, so the halos give way there
+# while the branches are routed.
+proc leaf_reaches {names} {
+    set boxes {}
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} { error "eco: no clock leaf $name" }
+        set xs {}
+        set ys {}
+        foreach shape [wire_shapes $net] {
+            if {[lindex $shape 0] eq "via"} {
+                lappend xs [lindex $shape 2]
+                lappend ys [lindex $shape 3]
+            } else {
+                lappend xs [lindex $shape 1] [lindex $shape 3]
+                lappend ys [lindex $shape 2] [lindex $shape 4]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - 2000}] [expr {[tcl::mathfunc::min {*}$ys] - 2000}] \
+            [expr {[tcl::mathfunc::max {*}$xs] + 2000}] [expr {[tcl::mathfunc::max {*}$ys] + 2000}]]
+    }
+    return $boxes
+}
+
 # Detailed route with the clock wires held and their halos blocked. The router names the pins that
 # these shut in before it routes anything: the halos give way around their cells, a new cell that is
 # shut in again moves to the nearest free place away from where it stood, and the router tries again.
 proc route_reaching_pins {{except {}}} {
     set shut_places {}
-    set clear {}
+    set clear [leaf_reaches $except]
     set seen {}
     for {set try 1} {$try <= 6} {incr try} {
         set halos [clock_halos $except $clear]
@@ -1300,7 +1388,9 @@ proc route_reaching_pins {{except {}}} {
             return
         }
         set cells {}
+        set shut 0
         foreach {match name} [regexp -all -inline {No access point for (\S+)/[^/\s]+ \(} $text] {
+            incr shut
             set inst [$::block findInst $name]
             if {$inst eq "NULL"} { error $message }
             set box [$inst getBBox]
@@ -1313,7 +1403,7 @@ proc route_reaching_pins {{except {}}} {
             }
             dict set seen $name 1
         }
-        if {![llength $clear]} { error $message }
+        if {!$shut} { error $message }
         if {[dict size $cells]} {
             global_route -start_incremental
             dict for {name inst} $cells {
@@ -1375,20 +1465,12 @@ proc unrouted_nets {} {
     return $nets
 }
 
-# Clock halos. A wire routed on the track beside a clock wire adds its coupling to the clock's load,
-# which sign-off counts as grounded capacitance: in a trial with the clock wires held, ECO nets run
-# along a trunk moved 215 ps of arrival at the sinks below it. While the router runs, the tracks on
-# either side of each clock segment are blocked, except where a wire that stays as it is lies
-# already (with a spacing around it), and in the places given in clear. Returns the obstructions,
-# for clear_clock_halos.
-proc clock_halos {{except {}} {clear {}}} {
+# Wires of the signal nets by layer: segments and the pads of their vias, {layer {rect ...}}
+proc signal_rects {} {
     set tech [[ord::get_db] getTech]
-    set clock_rects {}
-    set clock_pads {}
-    set kept_rects {}
+    set rects {}
     foreach net [$::block getNets] {
-        set type [$net getSigType]
-        if {$type in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
         foreach shape [wire_shapes $net] {
             if {[lindex $shape 0] eq "via"} {
                 lassign $shape kind name x y
@@ -1397,21 +1479,67 @@ proc clock_halos {{except {}} {clear {}}} {
                 foreach box [$via getBoxes] {
                     set layer [$box getTechLayer]
                     if {[$layer getType] ne "ROUTING"} continue
-                    set pad [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
-                    if {$type eq "CLOCK"} {
-                        dict lappend clock_pads [$layer getName] $pad
-                    } else {
-                        dict lappend kept_rects [$layer getName] $pad
-                    }
+                    dict lappend rects [$layer getName] [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
                 }
                 continue
             }
-            set layer [lindex $shape 0]
-            if {$type eq "CLOCK"} {
-                if {[lsearch -exact $except [$net getName]] < 0} { dict lappend clock_rects $layer [lrange $shape 1 4] }
-            } else {
-                dict lappend kept_rects $layer [lrange $shape 1 4]
+            dict lappend rects [lindex $shape 0] [lrange $shape 1 4]
+        }
+    }
+    return $rects
+}
+
+# Clock nets that drive only clock buffers and inverters: the trunks above the leaves
+proc clock_trunks {} {
+    set trunks {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads [net_loads $net]
+        if {![llength $loads]} continue
+        set trunk 1
+        foreach iterm $loads {
+            if {![is_repeater [$iterm getInst]]} { set trunk 0; break }
+        }
+        if {$trunk} { dict set trunks [$net getName] 1 }
+    }
+    return $trunks
+}
+
+# Clock halos. A wire routed along a clock wire on its layer adds its coupling to the clock's load,
+# which sign-off counts as grounded capacitance: in a trial with the clock wires held, ECO nets run
+# along a trunk moved 215 ps of arrival at the sinks below it. With only the track beside each clock
+# wire blocked (run eco_03), ECO wires on the second to fifth tracks still added up to 11.5 fF to a
+# trunk and shifted the arrivals below it by up to 22.4 ps. While the router runs, the tracks on
+# either side of each clock segment are blocked, trunk_halo_tracks of them beside a trunk and
+# leaf_halo_tracks beside a leaf, except where a signal wire lay at the start of the stage or lies
+# now (with a spacing around it), so that a new wire may take the place of one that was there, and
+# in the places given in clear. Returns the obstructions, for clear_clock_halos.
+proc clock_halos {{except {}} {clear {}}} {
+    set tech [[ord::get_db] getTech]
+    set clock_rects {}
+    set clock_pads {}
+    set kept_rects [signal_rects]
+    if {[info exists ::start_signal_rects]} {
+        dict for {layer rects} $::start_signal_rects { dict lappend kept_rects $layer {*}$rects }
+    }
+    set trunks [clock_trunks]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set tracks [expr {[dict exists $trunks [$net getName]] ? $::trunk_halo_tracks : $::leaf_halo_tracks}]
+        set listed [expr {[lsearch -exact $except [$net getName]] >= 0}]
+        foreach shape [wire_shapes $net] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape kind name x y
+                set via [$tech findVia $name]
+                if {$via eq "NULL"} { set via [$::block findVia $name] }
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {[$layer getType] ne "ROUTING"} continue
+                    dict lappend clock_pads [$layer getName] [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+                }
+                continue
             }
+            if {!$listed} { dict lappend clock_rects [lindex $shape 0] [list {*}[lrange $shape 1 4] $tracks] }
         }
     }
     # supply wires and macros stand too
@@ -1442,17 +1570,18 @@ proc clock_halos {{except {}} {clear {}}} {
         set halo {}
         set clock_set {}
         foreach rect $rects {
-            lassign $rect x1 y1 x2 y2
+            lassign $rect x1 y1 x2 y2 tracks
+            set reach [expr {$tracks * $pitch}]
             if {$horizontal} {
-                lappend halo [odb::newSetFromRect $x1 [expr {$y1 - $pitch}] $x2 [expr {$y1 - $spacing}]] \
-                    [odb::newSetFromRect $x1 [expr {$y2 + $spacing}] $x2 [expr {$y2 + $pitch}]]
+                lappend halo [odb::newSetFromRect $x1 [expr {$y1 - $reach}] $x2 [expr {$y1 - $spacing}]] \
+                    [odb::newSetFromRect $x1 [expr {$y2 + $spacing}] $x2 [expr {$y2 + $reach}]]
             } else {
-                lappend halo [odb::newSetFromRect [expr {$x1 - $pitch}] $y1 [expr {$x1 - $spacing}] $y2] \
-                    [odb::newSetFromRect [expr {$x2 + $spacing}] $y1 [expr {$x2 + $pitch}] $y2]
+                lappend halo [odb::newSetFromRect [expr {$x1 - $reach}] $y1 [expr {$x1 - $spacing}] $y2] \
+                    [odb::newSetFromRect [expr {$x2 + $spacing}] $y1 [expr {$x2 + $reach}] $y2]
             }
         }
         foreach rect $rects {
-            lassign $rect x1 y1 x2 y2
+            lassign $rect x1 y1 x2 y2 tracks
             lappend clock_set [odb::newSetFromRect [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
         }
         set kept [lmap rect [concat $clear $macros] { odb::newSetFromRect {*}$rect }]
@@ -1480,9 +1609,14 @@ proc clear_clock_halos {obstructions} {
 }
 
 # End of an incremental global route with the clock wires held: otherwise it takes parts of clock
-# wires off to reroute them with the nets around a crowded place, and splits their segments.
+# wires off to reroute them with the nets around a crowded place, and splits their segments. The
+# clock halos stand here too: where the global router did not know them, the detailed router left
+# its guides round them, and a net of ECO A went from 302 to 756 um (trial with halos of five tracks
+# for the detailed router alone).
 proc end_incremental_route {{except {}} args} {
+    set halos [clock_halos $except [leaf_reaches $except]]
     set clock_wires [hold_clock_wires $except]
     global_route -end_incremental {*}$args
     release_clock_wires $clock_wires
+    clear_clock_halos $halos
 }

@@ -17,6 +17,14 @@ set budget [expr {[info exists ::env(ECO_BUDGET)] ? $::env(ECO_BUDGET) : 400}]
 set room_distance 15000
 set room_radius [expr {[info exists ::env(ECO_ROOM_RADIUS)] ? $::env(ECO_ROOM_RADIUS) : 0}]
 set room_budget 150
+# Halos: tracks blocked on either side of a clock trunk's and a clock leaf's wires while the router
+# runs (clock_halos). Run eco_03 blocked one on each; coupling from the second to fifth tracks then
+# made most of the arrival shift at existing sinks.
+set trunk_halo_tracks [expr {[info exists ::env(ECO_TRUNK_HALO)] ? $::env(ECO_TRUNK_HALO) : 5}]
+set leaf_halo_tracks [expr {[info exists ::env(ECO_LEAF_HALO)] ? $::env(ECO_LEAF_HALO) : 2}]
+# A net that the ECO did not reroute is held to the margins too once its extracted capacitance
+# changes by more than this (pF), 0.5 % of the common 300 fF limit.
+set cap_change 0.0015
 set started [clock seconds]
 interp recursionlimit {} 20000
 
@@ -26,6 +34,7 @@ read_sdc -mode func $::env(FLOW_SDC)
 source [file dirname [info script]]/modes.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
+set_cut_resistances $platform/lef/sg13g2_tech.lef
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -40,6 +49,8 @@ remove_fillers
 set start_cells [cell_snapshot]
 set start_wires [wire_snapshot]
 set start_clock_wires [clock_wire_snapshot]
+set start_signal_rects [signal_rects]
+set start_caps [signal_net_caps]
 set start_nets {}
 foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
 
@@ -285,9 +296,11 @@ set clock_nets [lmap change $clock_changes { lindex $change 0 }]
 set clock_rerouted [llength [lsearch -all -index 1 $clock_changes changed]]
 set clock_branches [llength [lsearch -all -index 1 $clock_changes branch]]
 
-# electrical margins on what the ECO created or rerouted
+# electrical margins on what the ECO created or rerouted, and on the nets whose capacitance it
+# changed otherwise
 set eco_nets [eco_signal_nets]
-set eco_shares [limit_shares $eco_nets]
+set coupled_nets [cap_changed_nets $eco_nets]
+set eco_shares [limit_shares [concat $eco_nets $coupled_nets]]
 set worst_cap 0.0
 set worst_slew 0.0
 dict for {name share} $eco_shares {
@@ -354,6 +367,7 @@ set figures [list \
     new_cells_aim_mean_um [format %.2f [expr {[llength $final_distances] ? [tcl::mathop::+ {*}$final_distances] / [llength $final_distances] : 0}]] \
     room_moves $room_moves \
     eco_nets $rerouted_signal \
+    eco_nets_coupled [llength $coupled_nets] \
     eco_nets_past_margins [llength $eco_past] \
     eco_worst_cap_pct [format %.1f [expr {$worst_cap * 100}]] \
     eco_worst_slew_pct [format %.1f [expr {$worst_slew * 100}]] \
@@ -402,7 +416,7 @@ if {$drc_count} { lappend failures "$drc_count routing violations" }
 set bare [unrouted_nets]
 if {[llength $bare]} { lappend failures "[llength $bare] nets without wires: [lrange [lmap net $bare { $net getName }] 0 4]" }
 if {$clock_rerouted} { lappend failures "$clock_rerouted clock nets changed: [lrange [lmap change $clock_changes { if {[lindex $change 1] eq {changed}} { lindex $change 0 } else continue }] 0 4]" }
-if {[llength $eco_past]} { lappend failures "[llength $eco_past] nets created or rerouted past $cap_margin % of capacitance or $slew_margin % of slew in hand" }
+if {[llength $eco_past]} { lappend failures "[llength $eco_past] nets created, rerouted or coupled anew past $cap_margin % of capacitance or $slew_margin % of slew in hand" }
 if {$antenna_count} { lappend failures "$antenna_count antenna violations" }
 if {[llength $differ]} { lappend failures "[llength $differ] register, gate or macro inputs differ from the new netlist or could not be compared" }
 dict for {key slack} $timing_after {

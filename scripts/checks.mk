@@ -228,6 +228,7 @@ check-clock-wires:
 	if [ $$failed -ne 0 ] && ! grep -q '^FAIL' $(CLOCK_WIRES)/wires.log; then \
 		echo "FAIL clock wires: the comparison stopped: $$(tail -1 $(CLOCK_WIRES)/wires.log)"; fi; \
 	test -s $(CLOCK_WIRES)/classes.txt || exit 1; \
+	[ -n "$(strip $(CLOCK_WIRES_CORNERS))" ] || echo "clock arrivals: no corner named, wires compared alone"; \
 	for corner in $(CLOCK_WIRES_CORNERS); do \
 		arrivals=$(CLOCK_WIRES)/$$corner; \
 		{ $(call clock_arrivals,$(CLOCK_WIRES_STEP2_NETLIST),$(call CLOCK_WIRES_STEP2_SPEF,$$corner),$$corner,$$arrivals.step2.txt); } & \

@@ -28,11 +28,13 @@ value = "cells_moved + cells_resized"
 max = 400
 
 # Planted fault of the clock wire check: one segment of an apb_pclk leaf moves by 0.48 um in the
-# copy's step2 database. The copy has no sign-off run folders, so the check reads the flow's own
-# netlists and parasitics, at the slow corner.
+# copy's step2 database. The copy has no sign-off run folders, and the flow's own parasitics of the
+# two revisions are not comparable (step1's flow extracts with 2 ohms a Via1 to Via4 cut, the ECO
+# stages with the LEF's 20, which moved every arrival by up to 58 ps in run eco_04), so the fault
+# run compares the wires alone and names no corner.
 [[fault]]
 name = "clock_wire_moved"
 build = "tclsh tests/faults/clock_wire_moved.tcl build/step2/flow/final.odb clknet_leaf_3_apb_pclk"
-command = "make --no-print-directory check-clock-wires REVISION=step2 CLOCK_WIRES_STEP1_NETLIST=build/flow/final.v CLOCK_WIRES_STEP1_SPEF=build/flow/final.spef CLOCK_WIRES_STEP2_NETLIST=build/step2/flow/final.v CLOCK_WIRES_STEP2_SPEF=build/step2/flow/final.spef CLOCK_WIRES_CORNERS=slow_1p08V_125C"
+command = "make --no-print-directory check-clock-wires REVISION=step2 CLOCK_WIRES_CORNERS="
 says = "clock nets differ from step1: clknet_leaf_3_apb_pclk"
-needs = ["build/flow/final.odb", "build/flow/final.v", "build/flow/final.spef", "build/step2/flow/final.odb", "build/step2/flow/final.v", "build/step2/flow/final.spef"]
+needs = ["build/flow/final.odb", "build/step2/flow/final.odb"]

@@ -1154,7 +1154,7 @@ proc set_cut_resistances {lef} {
     if {!$count} { error "eco: no cut resistance found in $lef" }
 }
 
-# Extracted capacitance of every signal net with a wire at the slow corner (pF), by layout name
+# Extracted capacitance of every signal net with a wire at the slow corner (farads), by layout name
 proc signal_net_caps {} {
     set scene [sta::find_scene slow]
     set caps {}
@@ -1164,11 +1164,15 @@ proc signal_net_caps {} {
         if {$sta_net eq "" || $sta_net eq "NULL"} { error "eco: no net [$net getName] in the timer" }
         dict set caps [$net getName] [$sta_net capacitance $scene max]
     }
+    # The threshold cap_change is in farads: a value of a nanofarad or more means another unit.
+    if {[dict size $caps] && [tcl::mathfunc::max {*}[dict values $caps]] >= 1e-9} {
+        error "eco: net capacitances are not in farads"
+    }
     return $caps
 }
 
 # Signal nets that the ECO neither created nor rerouted whose extracted capacitance changed since
-# the start by more than cap_change (pF), mostly by the coupling of new wires beside them: in run
+# the start by more than cap_change (farads), mostly by the coupling of new wires beside them: in run
 # eco_03 such a net went from 260 to 283 fF, and to 97.8 % of its limit at sign-off.
 proc cap_changed_nets {rerouted} {
     set skip {}

@@ -23,8 +23,8 @@ set room_budget 150
 set trunk_halo_tracks [expr {[info exists ::env(ECO_TRUNK_HALO)] ? $::env(ECO_TRUNK_HALO) : 5}]
 set leaf_halo_tracks [expr {[info exists ::env(ECO_LEAF_HALO)] ? $::env(ECO_LEAF_HALO) : 2}]
 # A net that the ECO did not reroute is held to the margins too once its extracted capacitance
-# changes by more than this (pF), 0.5 % of the common 300 fF limit.
-set cap_change 0.0015
+# changes by more than this, in farads as the timer gives it (1.5 fF, 0.5 % of the common 300 fF limit).
+set cap_change 1.5e-15
 set started [clock seconds]
 interp recursionlimit {} 20000
 

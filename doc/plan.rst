@@ -288,7 +288,7 @@ mean within 3% of the period or 500 ps, whichever is larger, for a block
 with macros: 0.5 ns for ``clk`` in functional mode, 0.6 ns for
 ``apb_pclk`` and 1.2 ns in scan shift. The worst case is ``u_expo.held_pid[0]``, a host port
 register, 0.138 ns after the mean at the slow corner (0.072 typical, 0.053
-fast) in route_04, and 0.144 ns in eco_03, which leaves 356 ps. The
+fast) in route_04, and 0.140 ns in eco_05, which leaves 360 ps. The
 ``apb_pclk`` port registers lie within 13 ps of their mean. Run route_03,
 before the clock pins got their buffers, had 0.398 ns here.
 
@@ -546,8 +546,8 @@ Each ECO may move or resize at most 400 existing instances. The estimate
 before the stages were written was a few moved cells for ECO A, whose gates
 fit in the free rows beside the logic they replace, and some tens for ECO B,
 whose child FIFO logic sits in the narrower channels between SRAMs. What the
-stages measured is in run record eco_03: neither ECO moved or resized an
-existing instance. ECO A added 728 cells and removed 624, and ECO B added
+stages measured is in run records eco_03 to eco_05: neither ECO moved or
+resized an existing instance. ECO A added 728 cells and removed 624, and ECO B added
 640 and removed 596, all in free rows. The rows next to the changed logic are
 full, though, so some new cells land far from where they were aimed (ECO B's
 worst 597 um). Short moves of existing cells can make room and would count

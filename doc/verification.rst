@@ -598,13 +598,16 @@ nets (``tclsh scripts/check_clock_wires.tcl coupling``) and let
 
 The share is nearly the same at every corner, so the limit is a share.
 Holding the clock wires during the ECO route does not remove this shift, so
-the ECO stages of release 1.1 also block the tracks beside every clock wire
-while the router runs (run record eco_03). What is left comes from ECO wires
-that cross clock wires on the layers above and below: 1.16 % of the arrival
-at most on the flow's views of eco_03 at the slow corner, and the sign-off
-figures below. The limit of 2 % lies between that and release 1.0's 3 %, so
-the check fails if the tracks beside the clock wires are ever left open
-again. The wire comparison stays the exact test.
+the ECO stages of release 1.1 also block the track beside every clock wire
+while the router runs (run record eco_03), which left 1.16 % of the arrival
+at most on the flow's views of eco_03 at the slow corner. That record put
+the rest down to ECO wires crossing clock wires; an extraction with every
+coupling kept (run record eco_04) found instead that ECO wires on the second
+to fifth track beside the clock wires made most of it, so the stages of
+release 1.2 block five tracks beside trunks and two beside leaves, for both
+routers. The limit of 2 % lies between eco_03's figure and release 1.0's
+3 %, so the check fails if the tracks beside the clock wires are ever left
+open again. The wire comparison stays the exact test.
 
 Release 1.0 and the stage's figure
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -744,6 +747,48 @@ where its branch joins.
      - +10.0, 3.3 ps
      - +6.6, 2.3 ps
 
-What the loads do not explain is the coupling of ECO wires that cross clock
-wires, the same at the leaves as elsewhere, and stays below 1.2 % of the
-arrival.
+What the loads do not explain stays below 1.2 % of the arrival. Run
+record eco_03 put it down to ECO wires that cross clock wires; run record eco_04
+shows that wires on the second to fifth track beside them made most of it.
+
+Release 1.2
+^^^^^^^^^^^
+
+``make signoff-step2`` of release 1.2 (commit 31cc954, run eco_05) ran the
+check on sign-off's netlists and parasitics at all three corners, and it
+passed. The wires of 1,913 clock nets are as in ``step1``;
+``clknet_leaf_85_clk`` and ``clknet_leaf_2__00397_`` only gained the
+branches to ECO B's flip-flops (12.0 and 7.8 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - largest shift
+     - slow
+     - typical
+     - fast
+   * - below unchanged nets (7,371 pins)
+     - -9.0 ps (0.47 %)
+     - -5.1 ps (0.43 %)
+     - -2.7 ps (0.35 %)
+   * - at ``u_merge.root_result``, below a leaf with a new load
+     - +12.5 ps
+     - +8.2 ps
+     - +5.4 ps
+   * - of that, explained by the new load
+     - 10.8 ps
+     - 7.1 ps
+     - 4.7 ps
+   * - existing pins of ``clknet_leaf_85_clk``, explained
+     - +4.5, 4.7 ps
+     - +3.1, 3.2 ps
+     - +2.3, 2.2 ps
+
+The arrivals at the leaves that took new loads now move by what the loads
+explain, within 1.7 ps. Below unchanged nets the largest shifts are earlier
+arrivals. Where that was analysed, on eco_04's layout, they came from wires
+of the logic that ECO B replaces which ran beside clock trunks in ``step1``;
+no routing of the new wires gives that coupling back. eco_05's own shifts
+were not decomposed. The target of a shift no larger than the new loads
+explain is therefore not met, and stands in ``signoff/pending``.

@@ -7,3 +7,5 @@ eco_01,2026-12-24,b3bb3c6,signoff,0.922,0.00,0.109,0,0,780638,41796
 route_04,2026-12-24,910e757,signoff,1.396,0.00,0.107,0,0,783008,41428
 eco_02,2026-12-24,910e757,signoff,1.244,0.00,0.104,0,0,786105,41745
 eco_03,2026-12-24,8cfa613,signoff,1.164,0.00,0.107,0,0,786170,41754
+eco_04,2026-12-24,3acd5a0,signoff,1.309,0.00,0.107,0,0,790204,42155
+eco_05,2026-12-25,31cc954,signoff,1.018,0.00,0.108,0,0,791331,42240

@@ -27,20 +27,20 @@ frn_eco,bench_lanes,4
 frn_eco,bench_merge_latency,8
 frn_eco,bench_reduce_cycles,192
 frn_eco,bench_reduce_particles,24
-frn_eco,cell_area_um2,786170
+frn_eco,cell_area_um2,791331
 frn_eco,core_area_um2,2.90764e+06
 frn_eco,die_area_um2,3.05619e+06
 frn_eco,eco_instances_touched,0
 frn_eco,excepted_endpoints,222
 frn_eco,exceptions,10
-frn_eco,hold_slack_ns,0.107406
+frn_eco,hold_slack_ns,0.107574
 frn_eco,interaction_rate_mps,460.035
 frn_eco,lane_rate,1
 frn_eco,max_delays_ns,8.695
 frn_eco,period_ns,8.695
-frn_eco,power_mw,34.2523
+frn_eco,power_mw,34.2668
 frn_eco,reduction_cycles_per_particle,8
-frn_eco,setup_slack_ns,1.16368
+frn_eco,setup_slack_ns,1.01784
 frn_eco,synth_cells,32325
 frn_eco,timed_endpoints,44640
-frn_eco,wire_length_um,2.73254e+06
+frn_eco,wire_length_um,2.74934e+06

@@ -19,46 +19,53 @@ child mask in `CTRL[7:5]`.
 
 ![layout of the routed block, SRAM column on the east, keep-out at the north-east corner](runs/route_04_small.png)
 
-**Status.** Release 1.1 is commit 8cfa613; release 1.0 was commit 910e757.
-Both revisions give `SIGNOFF PASS` from one `make signoff RECORD=1` in a
-clean clone of commit 8cfa613 with an empty build folder, which rebuilt
-`step1` from the RTL (identical to run route_04, the frozen database of the
-second stepping), cut `step2` from it by the ECO stages (run eco_03), ran
-the whole sign-off of `frn` and `frn_eco` (DRC with the kit's extra rules),
-and ran every own script, the clock wire check included, and the hand-off
-views' check on both layouts; all passed. `signoff run --release` then
-passed on both configurations in the same clone (`make signoff-release`),
-with `signoff/pending` empty. The commits after 8cfa613 add run records,
-documents and the hold-cell analysis (`make hold-cells`), and mend one
-figure of the ECO stage's report (commit 6d87ace; `make step2` at that
-commit gave the same `final.def`). Every figure below comes from the release 1.1 run: route_04
-for `step1` and eco_03 for `step2`.
+**Status.** Release 1.2 is commit 31cc954; releases 1.1 and 1.0 were
+commits 8cfa613 and 910e757. The commits after 31cc954 add the run records,
+documents and the row of `signoff/pending`, and change no source or script of the flow. Release 1.2's `step1` is the frozen base,
+rebuilt by `make signoff RECORD=1` in a clean clone of commit 3acd5a0 with
+an empty build folder (identical to run route_04, byte for byte), whose
+`frn` run gave `SIGNOFF PASS` and whose own scripts and views' check on
+`step1` passed. Its `step2` is run eco_05: in a clean clone of commit 31cc954,
+given a copy of that `step1` build and of `frn`'s record run, `make
+signoff-step2 RECORD=1` rebuilt the second stepping on that base and gave `frn_eco` `SIGNOFF PASS` (31 checks, DRC with the kit's extra rules), with the own scripts of
+`step2` all passing (scan shift, four-state reset, current density, clock slew, floorplan and keep-out, metal density, clock wires); `make views check-views REVISION=step2` passed at every corner.
+The release runs (`signoff run --release`) then gave `SIGNOFF PASS` on both layouts (`frn` 31 checks, `frn_eco` 32, record check passed). The
+`step2` of commit 3acd5a0 (run eco_04) is not released: its `frn_eco` run
+failed on the clock wire check's planted fault (the fault's clean run read
+parasitics that no longer compare), and it showed that the stages' check of
+nets whose capacitance an ECO moves never fired (a unit fault); commits
+f0780d8 and 31cc954 mend both. `signoff/pending` holds one row: the clock
+arrival target of the second stepping, which three attempts have not met,
+so **the design is not signed off** against that target; every check that
+the `signoff` command makes passes on both revisions. Every figure below
+comes from the release 1.2 runs: route_04 for `step1` and eco_05 for
+`step2`.
 
 ## Targets and results
 
-| target | specification | `step1` (route_04) | `step2` (eco_03) |
+| target | specification | `step1` (route_04) | `step2` (eco_05) |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow 1.08 V 125 C | setup +1.396 ns, TNS 0 | setup +1.164 ns, TNS 0 |
-| hold | 50 ps uncertainty, all corners, both modes | +0.107 ns worst (fast) | +0.107 ns worst (fast) |
+| core clock | 115 MHz (8.695 ns), slow 1.08 V 125 C | setup +1.396 ns, TNS 0 | setup +1.018 ns, TNS 0 |
+| hold | 50 ps uncertainty, all corners, both modes | +0.107 ns worst (fast) | +0.108 ns worst (fast) |
 | APB clock | 50 MHz, asynchronous | met; crossings bounded at 8.695 ns both ways | met |
 | scan shift | 25 MHz, 8 chains | setup +18.1 ns; 7 chains of 904 and 1 of 903, all shifted | chain 5 holds 906, all shifted |
 | throughput | six interactions per cycle, 690 M/s, at six lanes; four to six lanes accepted | 460 M/s at four lanes (lane rate 1.0): four lanes come nearest the 32,000-cell plan (synth_01) | 460 M/s |
 | reduction | one particle every 8 cycles | 8.0 cycles per particle | 8.0 |
 | merge latency | at most 11 cycles | 8 cycles | 8 cycles |
-| size | about 32,000 cells; at most 64,000 | 32,277 synthesized (30,765 logic cells), 41,428 placed | 32,325 synthesized, 41,754 placed |
+| size | about 32,000 cells; at most 64,000 | 32,277 synthesized (30,765 logic cells), 41,428 placed | 32,325 synthesized, 42,240 placed |
 | outline | die area 3,055,700 to 3,056,700 um2, aspect 1.4, 46% start | die 1480.80 x 2063.88 um, 3,056,194 um2; core 1440.48 x 2018.52 um, 46.0% | same outline |
 | keep-out | about 6% at the north-east corner, nothing below TopMetal1 | 362.88 x 506.52 um, 6.01%; no row within 1.92 um | unchanged |
-| port-register skew | sign-off's 0.5 ns (`clk`), 0.6 ns (`apb_pclk`), 1.2 ns (shift) | 0.138 ns worst (func and shift, slow) | 0.144 ns worst |
-| clock tree | IHP fanout limit 8 | a buffer at each clock pin, then 1,743 buffers on 1,355 leaves of at most 6 sinks; latency 1.83 ns, skew 0.25 ns | tree and its wires unchanged, 2 sinks added on branches of 8.6 and 12.0 um |
-| electrical | Liberty's slew, capacitance and fanout limits | worst capacitance 276.5 of 300 fF | worst 293.3 of 300 fF, on a net that the ECOs did not reroute; nets that they created or rerouted at most 84.8% of capacitance and 88.7% of slew limits |
-| static IR drop | 3% per rail | 0.047% (0.56 mV), feed points at 150 um | 0.047% (0.56 mV) |
-| current density | within the technology LEF | worst 0.256 of a limit (Metal1 rail) | worst 0.260 of a limit |
-| metal density | no window over a maximum | Activ 35.3%, metals at most 31.5% (limits 65%, 75%) | Activ 35.4%, metals at most 31.6% |
+| port-register skew | sign-off's 0.5 ns (`clk`), 0.6 ns (`apb_pclk`), 1.2 ns (shift) | 0.138 ns worst (func and shift, slow) | 0.140 ns worst |
+| clock tree | IHP fanout limit 8 | a buffer at each clock pin, then 1,743 buffers on 1,355 leaves of at most 6 sinks; latency 1.83 ns, skew 0.25 ns | tree and its wires unchanged, 2 sinks added on branches of 7.8 and 12.0 um |
+| electrical | Liberty's slew, capacitance and fanout limits | worst capacitance 276.5 of 300 fF | no cell pin within 27.6 fF of its capacitance limit (worst pin an SRAM output, 36.4 of 64 fF); nets that the ECOs created, rerouted or coupled anew at most 81.5% of capacitance and 83.2% of slew limits |
+| static IR drop | 3% per rail | 0.047% (0.56 mV), feed points at 150 um | 0.046% (0.56 mV) |
+| current density | within the technology LEF | worst 0.256 of a limit (Metal1 rail) | worst 0.258 of a limit |
+| metal density | no window over a maximum | Activ 35.3%, metals at most 31.5% (limits 65%, 75%) | Activ 35.5%, metals at most 31.7% |
 | power | (not a target) | 34.2 mW at typical on the workload, 7.2 mW by sign-off's clock figure | 34.3 mW |
 | DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
 | ECO budget | at most 400 existing instances moved or resized per ECO | | ECO A 0, ECO B 0 |
-| clock wires of `step2` | the clock tree kept as built | | 1,913 of 1,915 clock nets as in `step1`, 2 leaves with a branch added; arrival at existing sinks at most +26.7 ps (slow), 10.7 ps of it the new load |
-| hand-off views | the plan's bound of 10 ps on an optimistic model figure | at most +2.2 ps (slow), +1.9 (typical), +1.4 (fast) | +2.2, +2.0, +1.4 ps |
+| clock wires of `step2` | the clock tree kept as built | | 1,913 of 1,915 clock nets as in `step1`, 2 leaves with a branch added; at the leaves at most 1.7 ps beyond the new load, elsewhere at most -9.0 ps (0.47%, slow); the target stands in `signoff/pending` |
+| hand-off views | the plan's bound of 10 ps on an optimistic model figure | at most +2.2 ps (slow), +1.9 (typical), +1.4 (fast) | +2.2, +1.9, +1.4 ps |
 | coverage | 90% lines and branches | 99.75% lines, 98.63% branches | 99.75%, 98.63% |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; both survivors proved invisible at the ports | 30 of 30, 19 of 20; the survivor proved invisible too |
 
@@ -70,51 +77,57 @@ models, with ECO B's drain as built; the RTL and testbench of `step1`, frozen; t
 patches in `eco/` (RTL, reference model, testbench) and its ECO stages on the
 routed `step1` database, proved equivalent to the patched RTL; constraints
 for both modes; the flow from synthesis to GDS; the whole sign-off of both
-revisions from one `make signoff` in a clean checkout, and their release
-runs; the project's own scripts on both layouts (scan shift, four-state
+revisions from a clean checkout (`make signoff`; for release 1.2, `step2`
+again by `make signoff-step2` on the same base), and their release runs; the project's own scripts on both layouts (scan shift, four-state
 reset, current density, clock slew, floorplan and keep-out targets, metal
 density, and for `step2` its clock wires against `step1`'s), each seen to
 fail on a planted fault and registered with the
 sign-off run; proofs that the two surviving mutants cannot be seen at the
 ports; hand-off views for each revision, built by make, and their check
 against the layout, which passes at every corner and is seen to fail on
-four damaged views. `signoff/pending` is empty.
+four damaged views. `signoff/pending` holds the clock arrival target of
+`step2`, below.
 
 Open, and weaknesses found on the way:
 
-- Clock wiring through the ECOs: no existing clock wire of `step2` differs
-  from `step1`'s, and the two leaves that took ECO B's flip-flops only gained
-  their branches (run eco_03; `make check-clock-wires`). Clock arrivals at
-  existing sinks still move a little more than the new loads explain: at
-  sign-off's slow corner the load accounts for 5.0 and 10.7 ps at the two
-  leaves, and up to 16.0 ps more comes from upstream, where the ECOs' wires
-  cross clock wires on the layers above and below (22.4 ps, 1.18% of the
-  arrival, below clock nets that took no load). The tracks beside every clock wire are
-  blocked during the ECO route, which took the worst shift from 74.6 ps
-  (release 1.0) to 26.7 ps. The check allows 2% of the arrival.
-- New cells from their aims: the legalization after the first repair, on
-  estimated wires, pushes settled new cells aside to seat repair buffers,
-  so ECO B's worst new cell ends 597 um from its aim (mean 17.9 um), where
-  legalizing alone left 259 um. Short moves of existing cells for room are
-  written but off: in a trial they brought 8 far cells nearer for 19 moves
-  and cost 0.04 ns of setup. `step2` ends 0.232 ns of setup short of
-  `step1` (release 1.0: 0.152 ns), on a path from `u_regs.ctrl[3]` through
-  ECO B's logic, with nets of up to 235 fF, to
-  `u_fifo_child0.g_link.issued[8]`. The ECO stage's own timing reads
-  +1.385 ns, 0.221 ns more than sign-off; the cause of that gap was not
-  analysed.
+- Clock arrivals of `step2` (the row of `signoff/pending`): no existing
+  clock wire of `step2` differs from `step1`'s, and the two leaves that took
+  ECO B's flip-flops only gained their branches, but arrivals at existing
+  sinks still move by more than the new loads explain. At sign-off's slow
+  corner (run eco_05) the pins of the two leaves move by +4.3 to +4.5 ps where their new loads explain +4.7 ps, and by +12.5 ps where they explain +10.8 ps (1.7 ps beyond); pins below clock nets that took no load move by up to -9.0 ps (0.47% of the arrival, `u_merge.sum_flit[2]`), with a median of 1.3 ps and 99% of all pins within 6.5 ps (eco_03: +22.4 ps, median 9.7 ps). An extraction with every coupling kept
+  (run record eco_04) shows why: ECO wires on the second to fifth track
+  beside clock wires, not crossings, made most of eco_03's shift, and with
+  halos of five tracks beside trunks and two beside leaves, for both
+  routers, the trunks gained at most 1.43 fF each; what is left is mostly
+  coupling that ECO B takes away with the wires of the logic it replaces
+  (8.3 fF on `clknet_2_2_0_clk` in eco_04), which no routing of the new
+  wires gives back, and crossings. The three attempts: the track beside
+  each clock wire blocked (eco_03, worst +26.7 ps), halos of five tracks
+  for the detailed router alone (a trial: detours, setup +0.849 ns), and
+  the halos of eco_04 and eco_05. The check allows 2% of the arrival and
+  passes.
+- Setup of `step2`: `step2` ends with setup +1.018 ns, 0.378 ns short of `step1`'s +1.396 ns (eco_03: +1.164 ns; the unreleased eco_04, +1.309 ns), on ECO B's path from `u_regs.ctrl[3]` to `u_fifo_child1.g_link.issued[8]`, whose nets run long (one repair inverter drives 0.33 pF). eco_04 and eco_05 differ only by the margin repair of the coupled nets, and their ECO B paths differ by 0.29 ns, so that slack moves by that much with the routing and repair around it. The stage's own timing reads +0.968 ns, 0.050 ns below sign-off. ECO B's worst new cell ends 597 um from
+  its aim (mean 16.8 um), pushed aside by the legalization after the first
+  repair, on estimated wires, where legalizing alone left 259 um (eco_04's
+  build gave 367 um). Short moves of existing cells for room are written
+  but off: in a trial they brought 8 far cells nearer for 19 moves and cost
+  0.04 ns of setup. The stages aim the new cells' repair at `step1`'s slack
+  but hand existing cells to the repair only when slack is negative; using
+  the budget of 400 there too is the next step. The ECO stages now read the
+  cuts' resistance as sign-off does (20 ohms a Via1 to Via4 cut, where the
+  database held 2), which was the cause of eco_03's stage timing reading
+  0.221 ns better than sign-off; `step1`'s flow, frozen, still extracts
+  with 2 ohms (0.023 ns optimistic there), and the next base should set the
+  LEF's values too.
 - `step1` keeps the net of `u_expo.g_capture[0].word[22]` at 276.5 of
   300 fF, where a flip-flop in `u_expo` drives 1,500 to 1,700 um round the
   exponent banks and the flow repaired it on estimated wires only. The next
   base should repair the margins again on extracted wires after routing and
   place the capture flip-flops on the side of the banks that they feed. The
-  ECO stages hold every net that they create or reroute to 85% of its
-  capacitance and 90% of its slew limit (worst 84.8% and 88.7% in eco_03),
-  but not the nets whose wires they leave alone: ECO B's wires laid beside
-  `u_expo.g_capture[0].word[20]` took it from 260 to 283 fF on the flow's
-  extraction, and sign-off reads 293.3 of 300 fF (97.8%) on `step2`, where
-  release 1.0 had 287.8. The margin check should cover every net whose
-  extracted capacitance an ECO changes.
+  ECO stages hold every net that they create or reroute, and every other
+  net whose extracted capacitance they move by more than 1.5 fF, to 85% of
+  its capacitance and 90% of its slew limit (eco_05: 2,332 and 589 nets in
+  ECO B, worst 81.5% and 83.2%). At sign-off no cell pin of `step2` lies within 27.6 fF of its capacitance limit; `word[22]`, which ECO B's wires took to 100.7% on the stage's extraction, got a buffer and now drives 38.8 fF. In eco_03, where only the rerouted nets were held, sign-off read 293.3 of 300 fF on `word[20]`.
 - The routed base carries 1,786 hold cells. Most of the 466 more than
   route_03 sit at scan, data and port inputs that meet sign-off's hold
   without them: the flow's 0.1 ns hold margin, meant for the SRAM inputs,

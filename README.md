@@ -128,6 +128,12 @@ Open, and weaknesses found on the way:
   net whose extracted capacitance they move by more than 1.5 fF, to 85% of
   its capacitance and 90% of its slew limit (eco_05: 2,332 and 589 nets in
   ECO B, worst 81.5% and 83.2%). At sign-off no cell pin of `step2` lies within 27.6 fF of its capacitance limit; `word[22]`, which ECO B's wires took to 100.7% on the stage's extraction, got a buffer and now drives 38.8 fF. In eco_03, where only the rerouted nets were held, sign-off read 293.3 of 300 fF on `word[20]`.
+- The ECO stages' log line "N nets routed again" after a margin repair
+  counts only changed nets that still have a wire, but the repair takes the
+  wires off the nets that it changes, so it read 0 in eco_04 and eco_05
+  where buffers had gone in; those nets were routed again by the route that
+  follows (the stage fails on any net without a wire). The count is wrong,
+  not the layout.
 - The routed base carries 1,786 hold cells. Most of the 466 more than
   route_03 sit at scan, data and port inputs that meet sign-off's hold
   without them: the flow's 0.1 ns hold margin, meant for the SRAM inputs,

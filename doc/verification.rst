@@ -791,4 +791,4 @@ arrivals. Where that was analysed, on eco_04's layout, they came from wires
 of the logic that ECO B replaces which ran beside clock trunks in ``step1``;
 no routing of the new wires gives that coupling back. eco_05's own shifts
 were not decomposed. The target of a shift no larger than the new loads
-explain is therefore not met, and stands in ``signoff/pending``.
+explain is therefore not met, and stands in ``tb/pending``.

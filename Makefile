@@ -6,6 +6,9 @@ BUILD := build/flow
 SIGNOFF_OUT := build/signoff
 DESIGN_JSON ?= design.json
 NUM_LANES ?=
+# settings of a derived level, read after flow/settings.tcl (make frn6-TARGET sets them)
+LEVEL_SETTINGS ?=
+SIGNOFF_CONFIG ?= frn
 SDC := constraints/frn_func.sdc
 SHIFT_SDC := constraints/frn_shift.sdc
 PDK_ROOT ?= /opt/pdk
@@ -18,9 +21,10 @@ SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 comma := ,
 
 RTL_FILES = $(shell tclsh flow/design_files.tcl $(DESIGN_JSON) | awk '$$1 == "file" {print $$2}')
-CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
-LAYOUT_ENV = FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HOOKS=$(LAYOUT_HOOKS)
-FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(SDC)
+CHECK_FLOORPLAN = FLOW_LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+LAYOUT_ENV = FLOW_BUILD=$(BUILD) FLOW_SDC=$(SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HOOKS=$(LAYOUT_HOOKS) \
+	FLOW_LEVEL_SETTINGS=$(LEVEL_SETTINGS)
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(LAYOUT_HOOKS) $(SDC)
 ROUTED_COMMON = $(FLOW_COMMON) $(SHIFT_SDC) flow/modes.tcl flow/reports.tcl
 
 .PHONY: ci ci-function all synth floorplan place cts route eco finish views early equivalence check-floorplan check-floorplan-faults \
@@ -123,7 +127,7 @@ include flow/views.mk
 
 # sign-off's early checks on the placed design
 early: $(BUILD)/placed.def
-	$(SIGNOFF) run signoff/frn.toml --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/frn.early
+	$(SIGNOFF) run signoff/$(SIGNOFF_CONFIG).toml --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/$(SIGNOFF_CONFIG).early
 
 # placed netlist against the RTL
 EQUIVALENCE_DIR = $(BUILD)/equivalence
@@ -255,6 +259,9 @@ include tests/formal/formal.mk
 
 # the second stepping: patched sources, ECO A and ECO B on the routed step1 database
 include eco/eco.mk
+
+# the six-lane derivative frn6: make frn6-TARGET runs a flow target on its own build
+include frn6/frn6.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -165,14 +165,20 @@ proc spread_pins {edge names from to} {
     set count [llength $names]
     set step [expr {($to - $from) / $count}]
     set position [expr {$from + $step / 2}]
+    set index 0
     foreach name $names {
         switch $edge {
-            west { place_pin -pin_name $name -layer $::pin_layer_vertical_edge -location [list 0 $position] -force_to_die_boundary }
+            west {
+                # alternate layers, so that each layer's pins stand twice the step apart
+                set layer [lindex $::west_pin_layers [expr {$index % [llength $::west_pin_layers]}]]
+                place_pin -pin_name $name -layer $layer -location [list 0 $position] -force_to_die_boundary
+            }
             east { place_pin -pin_name $name -layer $::pin_layer_vertical_edge -location [list $::die_width $position] -force_to_die_boundary }
             south { place_pin -pin_name $name -layer $::pin_layer_horizontal_edge -location [list $position 0] -force_to_die_boundary }
             north { place_pin -pin_name $name -layer $::pin_layer_horizontal_edge -location [list $position $::die_height] -force_to_die_boundary }
         }
         set position [expr {$position + $step}]
+        incr index
     }
 }
 
@@ -189,6 +195,8 @@ set west_groups [list \
 set west_count 0
 foreach band $west_bands { incr west_count [llength [dict get $west_groups $band]] }
 set west_step [expr {$core_height / $west_count}]
+puts [format "floorplan: %d west pins, %.2f um apart, %.2f um on each of %s" $west_count $west_step \
+    [expr {$west_step * [llength $west_pin_layers]}] [join $west_pin_layers {, }]]
 set y $core_lly
 foreach band $west_bands {
     set names [dict get $west_groups $band]

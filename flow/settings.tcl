@@ -45,6 +45,7 @@ set macro_names {
 # pins
 set pin_layer_vertical_edge Metal3
 set pin_layer_horizontal_edge Metal4
+set west_pin_layers [list $pin_layer_vertical_edge]
 set west_bands {lane_ax lane_ay control lane_az lane_pot retry}
 
 # layers and tracks

@@ -5,6 +5,8 @@ set build [file normalize $::env(FLOW_BUILD)]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 source [file dirname [info script]]/settings.tcl
+# a derived level's own settings override the base's
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} { source $::env(FLOW_LEVEL_SETTINGS) }
 if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
 
 read_lef $platform/lef/sg13g2_tech.lef

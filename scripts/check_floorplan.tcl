@@ -6,6 +6,7 @@ set repo [file dirname $script_dir]
 set def $::env(CHECK_DEF)
 set stage $::env(CHECK_STAGE)
 source $repo/flow/settings.tcl
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} { source $::env(FLOW_LEVEL_SETTINGS) }
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

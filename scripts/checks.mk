@@ -1,6 +1,7 @@
 # Sign-off scripts for what the signoff command does not check, run on the final layout
 
-# revision: step1 (base) or step2 (second stepping, make signoff-scripts REVISION=step2)
+# revision: step1 (base), step2 (second stepping, make signoff-scripts REVISION=step2) or frn6 (the
+# six-lane derivative on its own build, make frn6-signoff-scripts)
 REVISION ?= step1
 ifeq ($(REVISION),step1)
 REVISION_BUILD = $(BUILD)
@@ -17,8 +18,15 @@ CHECKS = build/checks/step2
 CHECK_RTL_FILES = $(shell tclsh flow/design_files.tcl design_eco.json | awk '$$1 == "file" {print $$2}')
 # the SRAMs stay where step1 put them
 REFERENCE_DEF = $(BUILD)/final.def
+else ifeq ($(REVISION),frn6)
+REVISION_BUILD = $(BUILD)
+SCAN_REPORT = $(REVISION_BUILD)/place.log
+SIGNOFF_RUN = $(SIGNOFF_OUT)/frn6
+CHECKS = build/checks/frn6
+CHECK_RTL_FILES = $(RTL_FILES)
+REFERENCE_DEF =
 else
-$(error REVISION is step1 or step2, not $(REVISION))
+$(error REVISION is step1, step2 or frn6, not $(REVISION))
 endif
 
 # The second stepping keeps step1's outline and rows, so both take the utilization from step1's

@@ -1,5 +1,5 @@
 # Sign-off configuration of frn, base revision step1, following the implementation
-include = ["signoff/frn.limits.toml", "signoff/frn.common.toml"]
+include = ["signoff/frn.limits.toml", "signoff/frn.common.toml", "signoff/frn.power.toml"]
 design = "design.json"
 
 [files]

@@ -7,10 +7,11 @@ proc keep_port_buffers {} {
 
 # Routed-design repair on extracted wires: repair, reroute and extract again, undoing a round
 # that loses. Electrical repair keeps the margins of flow/settings.tcl.
-proc repair_routed {setup_margin hold_margin rules} {
+# Further options go to repair_routed_timing as they are (-skip_hold for setup and limits alone).
+proc repair_routed {setup_margin hold_margin rules args} {
     repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] \
-        -design_args [list -cap_margin $::cap_margin -slew_margin $::slew_margin]
+        -design_args [list -cap_margin $::cap_margin -slew_margin $::slew_margin] {*}$args
 }
 
 # GDS of the database with the layouts of the cells and SRAMs merged in. The SRAM views hold

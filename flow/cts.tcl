@@ -5,7 +5,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $build/placed.odb
 read_sdc -mode func $::env(FLOW_SDC)
-source $platform/setRC.tcl
+stage_wire_values
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -33,6 +33,7 @@ foreach port {clk apb_pclk} {
 # with the tree in place.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FLOW_SDC)
+sram_hold_uncertainty
 source [file dirname [info script]]/modes.tcl
 estimate_parasitics -placement
 

@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $build/floorplan.odb
 read_sdc $::env(FLOW_SDC)
-source $platform/setRC.tcl
+stage_wire_values
 set block [ord::get_db_block]
 set scan_enable [$block findNet test_se]
 

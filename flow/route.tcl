@@ -7,8 +7,9 @@ source [file dirname [info script]]/reports.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FLOW_SDC)
+sram_hold_uncertainty
 source [file dirname [info script]]/modes.tcl
-source $platform/setRC.tcl
+stage_wire_values
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -112,6 +112,13 @@ set extraction_scale 1.12
 # on extracted wires.
 set hold_margin 0.1
 set setup_margin 0.05
+# the constraints' hold uncertainty, and the hold kept in hand at SRAM inputs
+set hold_uncertainty 0.05
+set sram_hold_margin $hold_margin
+# capacitance scale of the extraction for hold repair on routed wires; empty: the one extraction above
+set hold_extraction_scale ""
+# cut resistances: the platform's (0) or the technology LEF's (1)
+set cut_resistances_from_lef 0
 
 # routing
 set clock_layers Metal3-Metal5

@@ -63,3 +63,37 @@ proc scaled_extraction_rules {source target scale} {
 set kit_extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set extraction_rules $build/extraction_rules_x$extraction_scale.rules
 scaled_extraction_rules $kit_extraction_rules $extraction_rules $extraction_scale
+
+# Wire values of a stage: the platform's, and where the level asks for them the technology LEF's cut
+# resistances. The platform gives 2 ohms a Via1 to Via4 cut and the LEF, as sign-off reads it, 20, so
+# via-heavy nets read too fast in the flow.
+proc stage_wire_values {} {
+    uplevel #0 [list source $::platform/setRC.tcl]
+    if {!$::cut_resistances_from_lef} return
+    set tech [ord::get_db_tech]
+    set channel [open $::platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut 0
+    set count 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name; set cut 0; continue }
+        if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1; continue }
+        if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+            incr count
+        }
+    }
+    close $channel
+    if {!$count} { error "wire values: no cut resistance in the technology LEF" }
+}
+
+# The SRAM inputs keep sram_hold_margin in hand where every other endpoint keeps hold_margin: the
+# difference goes on the hold uncertainty of the SRAMs' clock pins, in the flow alone.
+proc sram_hold_uncertainty {} {
+    set extra [expr {$::sram_hold_margin - $::hold_margin}]
+    if {$extra <= 0} return
+    set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    set clock_pins [get_pins -of_objects $macros -filter "is_clock"]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] $clock_pins
+    puts "hold: [llength $clock_pins] SRAM clock pins keep [format %.3f $::sram_hold_margin] ns of hold in hand"
+}

@@ -12,3 +12,12 @@ set die_height 2188.62
 # Six lanes put 842 pins on the west edge: every other pin goes on Metal5, so each layer's
 # pins stand about 5 um apart.
 set west_pin_layers {Metal3 Metal5}
+
+# repair
+# Hold: the flow read the base's fast-corner hold 13 ps better than sign-off did, so every
+# endpoint keeps 0.05 ns in hand; the SRAM inputs keep the 0.1 ns that their extracted wires need.
+# Routed hold is repaired on the fast corner's extraction, with the technology LEF's cut resistances.
+set hold_margin 0.05
+set sram_hold_margin 0.1
+set hold_extraction_scale 0.88
+set cut_resistances_from_lef 1

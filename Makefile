@@ -194,29 +194,34 @@ bench:
 	$(SIGNOFF) run signoff/frn.toml --only lock,design,bench
 include tests/lanes/lanes.mk
 
-# Whole sign-off of both revisions from a clean build: step1 to GDS, the second stepping's ECO
-# stages on the routed step1 database, the two sign-off runs side by side (each about 100 minutes,
-# most of them in DRC), then the project's own scripts and the hand-off views with their check on
-# both layouts. RECORD=1 writes the figures to runs/signoff.csv.
-SIGNOFF_CORES ?= 7
+# Whole sign-off of every level from a clean build: step1 to GDS, the second stepping's ECO stages on
+# the routed step1 database and frn6 to GDS, the three sign-off runs side by side (each about 100
+# minutes, most of them in DRC), then the project's own scripts and the hand-off views with their
+# check on the three layouts. RECORD=1 writes the figures to runs/signoff.csv.
+SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
+SIGNOFF_NAMES := frn frn_eco frn6
 # $(call signoff_run,CONFIGURATION,SUFFIX,FLAGS) runs into build/signoff/CONFIGURATION+SUFFIX and
 # leaves the verdict's exit status in its .status file
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)$(2) $(3) \
 	> $(SIGNOFF_OUT)/$(1)$(2).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1)$(2).status; tail -40 $(SIGNOFF_OUT)/$(1)$(2).log
 
 signoff:
-	rm -rf $(BUILD) $(STEP2) $(SIGNOFF_OUT)/frn $(SIGNOFF_OUT)/frn_eco
+	rm -rf $(BUILD) $(STEP2) $(FRN6) $(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_OUT)/$(name))
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) finish
 	$(MAKE) step2
-	{ $(call signoff_run,frn,,$(SIGNOFF_FLAGS)); } & { $(call signoff_run,frn_eco,,$(SIGNOFF_FLAGS)); } & wait
+	$(MAKE) frn6-finish
+	{ $(call signoff_run,frn,,$(SIGNOFF_FLAGS)); } & { $(call signoff_run,frn_eco,,$(SIGNOFF_FLAGS)); } & \
+		{ $(call signoff_run,frn6,,$(SIGNOFF_FLAGS)); } & wait
 	failed=0; \
 	for revision in step1 step2; do \
 		$(MAKE) signoff-scripts REVISION=$$revision || failed=1; \
 		$(MAKE) views REVISION=$$revision && $(MAKE) check-views REVISION=$$revision || failed=1; \
 	done; \
-	for name in frn frn_eco; do \
+	$(MAKE) frn6-signoff-scripts || failed=1; \
+	$(MAKE) frn6-views && $(MAKE) frn6-check-views || failed=1; \
+	for name in $(SIGNOFF_NAMES); do \
 		echo "$$name: $$(tail -1 $(SIGNOFF_OUT)/$$name.log)"; test "$$(cat $(SIGNOFF_OUT)/$$name.status)" = 0 || failed=1; \
 	done; \
 	exit $$failed
@@ -235,12 +240,15 @@ signoff-step2: step2
 	$(call signoff_run,frn_eco,,$(SIGNOFF_FLAGS))
 	$(MAKE) signoff-scripts REVISION=step2; scripts=$$?; exit $$(( $$(cat $(SIGNOFF_OUT)/frn_eco.status) || scripts ))
 
-# Release runs of both revisions on the layouts as they stand, into build/signoff/NAME.release. They
-# rebuild nothing, so they may start once make signoff has written both layouts.
+# Release runs of every level on the layouts as they stand, into build/signoff/NAME.release. They
+# rebuild nothing, so they may start once make signoff has written the three layouts.
 signoff-release:
-	@for file in $(BUILD)/final.gds $(STEP2)/flow/final.gds; do test -f $$file || { echo "no layout $$file"; exit 1; }; done
-	{ $(call signoff_run,frn,.release,--release); } & { $(call signoff_run,frn_eco,.release,--release); } & wait
-	@failed=0; for name in frn frn_eco; do \
+	@for file in $(BUILD)/final.gds $(STEP2)/flow/final.gds $(FRN6)/flow/final.gds; do \
+		test -f $$file || { echo "no layout $$file"; exit 1; }; \
+	done
+	{ $(call signoff_run,frn,.release,--release); } & { $(call signoff_run,frn_eco,.release,--release); } & \
+		{ $(call signoff_run,frn6,.release,--release); } & wait
+	@failed=0; for name in $(SIGNOFF_NAMES); do \
 		echo "$$name release: $$(tail -1 $(SIGNOFF_OUT)/$$name.release.log)"; \
 		test "$$(cat $(SIGNOFF_OUT)/$$name.release.status)" = 0 || failed=1; \
 	done; exit $$failed
@@ -268,8 +276,9 @@ clean-flow:
 
 # continuous integration: the README's test command. Function checks by sign-off (bench, coverage,
 # mutants), then the flow through placement with its stop checks, the floorplan and scan targets and
-# their fault cases, equivalence of the placed netlist and sign-off's early checks.
-CI_STEPS := ci-function ci-step2 proofs-step2 proofs place check-floorplan check-floorplan-faults equivalence early
+# their fault cases, equivalence of the placed netlist and sign-off's early checks; the same for frn6.
+CI_STEPS := ci-function ci-step2 proofs-step2 proofs place check-floorplan check-floorplan-faults equivalence early \
+	$(FRN6_CI_STEPS)
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \

@@ -17,3 +17,22 @@ frn6: frn6-finish
 # any flow or check target on frn6's build, for example make frn6-place
 frn6-%: frn6-source
 	$(FRN6_MAKE) $*
+
+# continuous integration of frn6: sign-off's function checks, then the flow through placement, the
+# floorplan and scan targets, equivalence of the placed netlist and sign-off's early checks
+FRN6_CI_STEPS := ci-frn6-function frn6-place frn6-check-floorplan frn6-equivalence frn6-early
+.PHONY: ci-frn6-function signoff-frn6
+
+ci-frn6-function: frn6-source
+	$(SIGNOFF) run signoff/frn6.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci.frn6
+
+# frn6 from a clean build of its own: layout, sign-off run, own scripts and hand-off views
+signoff-frn6:
+	rm -rf $(FRN6) $(SIGNOFF_OUT)/frn6
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) frn6-finish
+	$(call signoff_run,frn6,,$(SIGNOFF_FLAGS))
+	failed=0; \
+	$(MAKE) frn6-signoff-scripts || failed=1; \
+	$(MAKE) frn6-views && $(MAKE) frn6-check-views || failed=1; \
+	exit $$(( $$(cat $(SIGNOFF_OUT)/frn6.status) || failed ))

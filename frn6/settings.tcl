@@ -1,7 +1,7 @@
 # Settings of the six-lane derivative frn6, read after flow/settings.tcl
 
 # outline
-# From the first synthesis (synth_frn6_01): 867,900 um2 of cells with scan flip-flops and
+# From the first synthesis (synth_frn6_01): 869,239 um2 of cells with scan flip-flops and
 # 640,773 um2 of SRAMs at 46 % utilization and a height of 1.4 times the width.
 set core_width 1530.72
 set core_height 2143.26

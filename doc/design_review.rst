@@ -321,3 +321,151 @@ The protocol models found further cases that no review had listed, such as
 a host write that waits for its bank while the particle of its pid opens.
 They are listed with their directed tests in the models' description
 (Protocol models, Findings).
+
+Review of the six-lane derivative
+---------------------------------
+
+The six-lane derivative ``frn6`` (plan, Six-lane derivative) changes the
+lane count, the outline and some of the flow's settings, so its section of
+the plan and its limits were reviewed in the same way, against the
+statement of work and the base's run records. The first five rows are the
+risks that the plan expected at six lanes (SL1 to SL5), each with what
+answers it. The rest are the review's findings (DV1 to DV5), of which four
+changed the plan and one was declined. Runs of ``frn6`` are described in
+Force reduction node: verification, Six-lane derivative. Where a figure
+is still to come, the row names the run and check that will give it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SL1
+     - Six lanes give each accumulator six rows a cycle instead of four. A
+       tree sized for the lane count would gain a 3:2 level ahead of the
+       loop, and the tree's stage or the one-cycle loop of 83-bit add and
+       closing-sum test would have to absorb it at 115 MHz.
+     - low
+     - None needed. The carry-save tree in ``frn_acc`` is built for six
+       rows at every lane count, with zeros where a lane is missing, and
+       its stage registers hold all six rows (at five and six lanes the
+       first stage keeps the third row in a 64-bit register of its own).
+       Six lanes add that register and no logic level to the one-cycle
+       loop.
+     - route_frn6_02: setup +1.380 ns after placement with ideal clocks,
+       +1.274 ns at the end at the slow corner (flow's figures); ``frn6``'s
+       sign-off run, check slack
+   * - SL2
+     - The aligned bits grow from 1,024 to 1,536 a cycle and the cell area
+       by a quarter, while the SRAM column and its channels keep their
+       size. The aligners crowd the trees in the bands, and the bands'
+       sums crowd the channels where they reach the column.
+     - medium
+     - The base's topology is kept, and the first placement judged the
+       channel heights again. Every channel stays below half full (south
+       strip 0.02, A 0.25, B 0.38, C 0.24, bank channel 0.46) and global
+       routing has no overflow, so the heights stand (plan, Six-lane
+       derivative, Floorplan).
+     - channel table of the first placement (``make frn6-images``);
+       route_frn6_02 with 0 routing violations; ``frn6``'s sign-off run,
+       checks routing and drc
+   * - SL3
+     - Six lanes put 842 pins on the west edge. On one layer they would
+       stand 2.55 um apart, against about 3.5 um for the base's 580.
+     - medium
+     - The west pins alternate between Metal3 and Metal5 in their
+       component bands, so pins on one layer are 5.09 um apart.
+     - ``make frn6-check-floorplan`` (pin sides, signal pins no higher
+       than Metal5); route_frn6_02 with 0 routing violations; ``frn6``'s
+       sign-off run, checks routing, drc and lvs
+   * - SL4
+     - Six lanes draw about a third more power through a grid of the same
+       straps and pitch.
+     - low
+     - None needed in the plan. ``step1`` drops 0.047% (0.56 mV) against
+       the 3% limit, and a third more current moves that to about 0.06%.
+     - ``frn6``'s sign-off run, checks power and ir; ``make
+       frn6-signoff-scripts``, current density
+   * - SL5
+     - At about 8,800 flip-flops each of the eight chains holds about
+       1,100, a fifth more than ``step1``'s 904, and is spread over a
+       larger die.
+     - low
+     - Chains stay balanced and stitched by location: seven of 1,100
+       flip-flops and one of 1,095, with one lockup latch.
+     - ``make frn6-check-floorplan`` (chains); ``make
+       frn6-signoff-scripts``, scan shift through every chain; ``frn6``'s
+       sign-off run, check slack in the shift mode
+   * - DV1
+     - Sign-off's lock check fixes the second stepping's bench for
+       ``frn6``, but coverage and mutants at six lanes had only been run
+       with the base bench. If a six-lane run showed a fault in the bench,
+       the lock would forbid the fix and ``frn6`` could never sign off.
+     - serious
+     - Before the bench was locked, sign-off's design, bench, coverage and
+       mutants checks were run once on the second stepping's RTL with
+       ``NUM_LANES`` = 6, and they passed (690.05 M/s, one control
+       survivor, already proved invisible). Gate-level runs need a netlist
+       and were not made then.
+     - sign-off run frn6.function (lock, design, bench, coverage and
+       mutants pass); ``frn6``'s sign-off run, check gatesim, on the
+       synthesized and final netlists. A bench fault that it shows is
+       listed with its failing case.
+   * - DV2
+     - route_04's worst setup path is the read of exponent bank 1 into its
+       capture register. With the capture flip-flops moved to the far side
+       of the banks, the 1,500 to 1,700 um wire (about 270 fF) would hang
+       on DOUT, against the macro's limit of 64 fF, inside the read cycle.
+       A host read returns three cycles after it is accepted (interface,
+       Host port), so no stage can be added.
+     - serious
+     - The banks are placed and turned so that their pin edges face the
+       logic they feed, and the capture flip-flops stay at the pins. In
+       ``frn6`` the pins face down into the bank channel, which opens west
+       onto the lane control and the merge, and the capture words span at
+       most 807 um, against 1,091 um in route_04.
+     - ``frn6``'s placement (capture spans, plan, Six-lane derivative,
+       Floorplan); ``frn6``'s sign-off run, checks electrical (worst
+       capacitance) and slack (the bank read paths)
+   * - DV3
+     - The base's flow read fast-corner hold 13 ps better than sign-off
+       (+0.121 against +0.108 ns). An endpoint that the flow repairs to
+       just above zero then fails at sign-off, and a larger die widens the
+       clock terms.
+     - serious
+     - Every endpoint keeps 0.05 ns of hold in hand, which covers the
+       measured gap until ``frn6``'s own is measured, and the SRAM inputs
+       alone keep 0.1 ns. Routed hold is repaired on the fast corner's
+       extraction.
+     - route_frn6_02: 1,660 hold cells against route_04's 1,786, and hold
+       +0.098 ns at the fast corner by the flow; the gap between the
+       flow's hold and sign-off's from ``frn6``'s sign-off run, check
+       slack
+   * - DV4
+     - Sign-off's size check allows 1.5 times ``cells``, so a ceiling of
+       80,000 admits 120,000 cells and reads as a relaxed target.
+     - declined
+     - The limits set ``cells`` to twice each level's own estimate, as
+       ``frn``'s 64,000 does for about 32,000, because synthesis settings
+       alone move the count by half. The size target is the count against
+       the plan's estimate of about 40,000, kept in the record of the
+       first synthesis.
+     - run record synth_frn6_01: 39,415 logic cells (41,337 in all)
+       against 39,653 planned; ``frn6``'s sign-off run, check size
+   * - DV5
+     - The statement of work asks CI to aim at 20 minutes, and to run the
+       flow through global placement with an equivalence proof,
+       ``signoff run --early`` and the floorplan and scan targets check on
+       every level. The plan first allowed CI 30 minutes and named only the
+       function checks for ``frn6``.
+     - serious
+     - CI covers ``frn6`` in each of these beside the base, within the 20
+       minutes: lock, design, bench, coverage and mutants, the flow through
+       global placement with the equivalence proof of the placed netlist,
+       ``signoff run --early`` on the placed DEF, and the floorplan and
+       scan targets check.
+     - CI's log (``make ci``) of the commit that adds ``frn6`` to it

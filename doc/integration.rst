@@ -335,3 +335,55 @@ ports:
        reads version 2. Its new flip-flops hang on existing clock leaves
        and sit in existing scan chains, so one chain is longer than in
        ``step1`` (chain 5 holds 906 flip-flops against 904)
+
+Six-lane derivative
+-------------------
+
+``frn6`` is the block at six lanes (plan, Six-lane derivative). To the
+chip and the board it is the second stepping with six force lanes. Its
+ports and registers are those of ``step2`` with ``L`` = 6, and ``INFO``
+reads ``NUM_LANES`` 6 and version 2. The board contract above holds for it
+unchanged, child failure and retries across steps included, and so do the
+clocks, resets, scan mode, supply pins and constraints of ``frn``. It is a
+layout of its own, made from RTL, so its outline, pin positions, SRAM
+places and clock tree differ from those of the two revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - ``frn6``
+   * - die
+     - 1571.04 x 2188.62 um, origin at the south-west corner
+   * - core
+     - 1530.72 x 2143.26 um, 20.16 um inside the die on the east and west,
+       22.68 um on the south and north
+   * - keep-out
+     - (1186.08, 1651.86) to (1571.04, 2188.62) um, 6.01% of the die, at
+       the north-east corner
+   * - west pins
+     - 842 on Metal3 and Metal5 in turn, 2.55 um apart, so 5.09 um apart
+       on each layer. From south to north they are grouped as x, y, lane
+       control (with ``clk`` and ``rst_n``), z, potential and retry port.
+   * - south pins
+     - 102 on Metal4, child links 0 to 2
+   * - east pins
+     - 112 on Metal3, uplink and host port
+   * - north pins
+     - 101 on Metal4, APB and test ports
+   * - scan
+     - eight chains, seven of 1,100 flip-flops and one of 1,095, with one
+       lockup latch
+
+Half of the west pins are on Metal5, so the chip must reach that edge on
+Metal5 as well as on Metal3. The keep-out is held as in the base: the
+block has no cells, pins or routing below TopMetal1 there, and the chip's
+fill on Activ, GatPoly and Metal1 to Metal5 must stay out of that
+rectangle. The supply pins are the vertical TopMetal1 straps at a pitch of
+75.6 um, as in ``frn``.
+
+The hand-off views of ``frn6`` are built by make from its own layout and
+sign-off run, in the same set and form as the base's (section Timing views
+and constraints), with ``make frn6-views`` and checked against the layout
+with ``make frn6-check-views``.

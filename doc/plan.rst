@@ -554,3 +554,319 @@ worst 597 um). Short moves of existing cells can make room and would count
 against the budget; in a trial they brought few cells nearer and gained no
 setup, so the stages leave them off (run record eco_03, Room for the new
 cells).
+
+Six-lane derivative
+-------------------
+
+``frn6`` is the block at the planned six lanes, for the specification's
+throughput of six interactions a cycle (690 million a second at 115 MHz).
+It has the second stepping's function and a layout of its own, made from
+RTL on a new outline. ``step1`` and ``step2`` stay as released, and their
+flow builds them as before.
+
+Names and sources
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - ``frn6``
+   * - level
+     - ``frn6``, with top module ``frn`` as the testbench instantiates it
+   * - sign-off configuration
+     - signoff/frn6.toml, limits in signoff/frn6.limits.toml
+   * - function
+     - the second stepping's (the frozen RTL with the ECO A and ECO B
+       patches), with ``NUM_LANES`` = 6 as the top's default
+   * - sources
+     - build/frn6/src, written by ``make frn6-source`` from the committed
+       files, the second stepping's patches and frn6/lanes.patch
+   * - flow settings
+     - frn6/settings.tcl, read after flow/settings.tcl
+   * - flow build
+     - build/frn6/flow, where ``make frn6-TARGET`` runs any flow or check
+       target (for example ``make frn6-place``)
+   * - clocks, resets, modes, ports
+     - as ``frn``, with six lanes' ports on the west edge
+
+frn6/lanes.patch changes one line, the default of ``NUM_LANES``. The
+default has to change in the top because sign-off's bench sets no
+parameter. Any change that a report calls for goes into the derivative's
+own files, never into the frozen RTL or the patches. The level's settings
+are read after the base's, so the base's flow with its own defaults still
+rebuilds route_04's final.def byte for byte. This was checked twice after
+the level settings went in.
+
+Targets
+^^^^^^^
+
+The targets are those of ``frn`` (section Targets above), with the same
+clocks, modes, uncertainty, port budgets, IR drop and layers. These differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - target
+   * - lanes
+     - exactly six
+   * - throughput
+     - lane rate 1.0 and at least 690 million interactions per second on
+       the workload
+   * - reduction, latency
+     - 8 cycles a particle, merge latency at most 11 cycles, as ``frn``
+   * - size
+     - about 40,000 standard cells at the first synthesis, with a ceiling
+       of 80,000
+   * - outline
+     - 1.4 times as tall as wide, 46% starting utilization, fixed at this
+       level's RTL freeze
+
+Size
+^^^^
+
+The base's count at six lanes in run record synth_01 was 39,653 logic
+cells, so we planned on about 40,000. The first synthesis of ``frn6`` (run
+record synth_frn6_01) comes in just under that, and the planned size
+stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - synth_frn6_01
+   * - logic cells (buffers and ties aside)
+     - 39,415
+   * - flip-flops, clock gates
+     - 8,795, 161
+   * - buffers, ties, macros
+     - 1,913, 2, 7
+   * - all cells
+     - 41,337
+   * - cell area with every flip-flop at its scan twin's area
+     - 869,239 um2
+   * - macro area
+     - 640,773 um2
+
+The cell area is a quarter more than ``step1``'s 695,053 um2, which is what
+our first estimate of the outline assumed.
+
+Outline
+^^^^^^^
+
+The outline follows the rule of the base (section Floorplan above). At 46%,
+the synthesized cell area with scan flip-flops plus the macro area needs
+(869,239 + 640,773) / 0.46 = 3,282,635 um2 of core. A core 1.4 times as tall
+as wide is then about 1,531 um wide. Rounded to whole sites (0.48 um) and
+rows (3.78 um), with the base's margins of 20.16 um east and west and
+22.68 um south and north, this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core width x height
+     - 1530.72 x 2143.26 um (aspect 1.400)
+   * - die width x height
+     - 1571.04 x 2188.62 um
+   * - die area
+     - 3,438,410 um2
+   * - starting utilization
+     - 46.0%
+   * - keep-out
+     - 384.96 x 536.76 um from (1186.08, 1651.86) to the north-east
+       corner of the die, 6.01% of the die
+
+Rows are cut inside the keep-out and Metal1 to Metal5 obstructions cover
+it, as in the base.
+
+Floorplan
+^^^^^^^^^
+
+The base's arrangement holds. Component bands lie on the west, each with
+all six lanes' fields of one component, their aligners, the carry-save tree
+and the accumulator, so the 1,536 aligned bits of a band never leave it.
+The SRAM column stands on the east, the child link registers along the
+south, and the exponent banks below the keep-out.
+
+**West pins.** Six lanes put 842 pins on the west edge, in bands from south
+to north: x, y, the lane control (with ``clk`` and ``rst_n``), z, potential
+and the retry port. On Metal3 alone they would stand 2.55 um apart, about
+a quarter closer than the base's 580 west pins at about 3.5 um. We
+alternate them between the two horizontal signal layers, Metal3 and
+Metal5, so neighbours on one layer are 5.09 um apart and every pin's wire
+has more room to reach its port cell than in the base. The south, east and
+north edges are as in ``frn``, with Metal3 pins on the east edge and
+Metal4 pins on the south and north edges.
+
+**SRAM column.** The column is the base's. The five two-port macros are
+flush with the east core edge and unrotated, from south to north C0 (MX),
+C1 (R0), C2 (MX), L (R0) and U (R0), above a 60 um strip for the child link
+registers, with channel A 80 um, B 120 um and C 80 um tall. The banks are
+placed R0 in a row above U with a 60 um channel between, bank1 flush with
+the east edge and bank0 10 um west of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - x1, y1 (um)
+     - x2, y2 (um)
+   * - C0 ``u_fifo_child0``
+     - 848.05, 83.16
+     - 1550.88, 220.13
+   * - C1 ``u_fifo_child1``
+     - 848.05, 302.40
+     - 1550.88, 439.37
+   * - C2 ``u_fifo_child2``
+     - 848.05, 442.26
+     - 1550.88, 579.23
+   * - L ``u_fifo_local``
+     - 848.05, 699.30
+     - 1550.88, 836.27
+   * - U ``u_uplink.u_buffer``
+     - 848.05, 918.54
+     - 1550.88, 1055.51
+   * - bank0 ``u_expo.u_bank0``
+     - 707.60, 1118.88
+     - 1124.24, 1310.22
+   * - bank1 ``u_expo.u_bank1``
+     - 1134.24, 1118.88
+     - 1550.88, 1310.22
+
+We took the base's channel heights as a start and let the first placement
+of ``frn6`` judge them. Its channel densities (cell area over row area,
+``make frn6-images`` prints them) are all below half, and global routing
+found no overflow, so the heights were kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - height (um)
+     - density
+   * - south strip
+     - 60
+     - 0.02
+   * - A (C0 and C1)
+     - 80
+     - 0.25
+   * - B (C2 and L, merge, pid FIFO)
+     - 120
+     - 0.38
+   * - C (U)
+     - 80
+     - 0.24
+   * - bank channel
+     - 60
+     - 0.46
+
+**Exponent banks.** The capture flip-flops of a bank's DOUT must stay at its
+pins, because a long wire after them is only a wire between two registers,
+while the same wire before them would hang on the SRAM output (limit
+64 fF) inside the read cycle (design review, DV2). The banks' pins face
+down into the bank channel, and that channel opens west onto the lane
+control and the merge, which read the banks. The capture flip-flops are
+placed in the channel at the pins (``u_expo.g_capture[0].word[0]`` sits
+15 um below bank0's pin edge). From there the capture words span at most
+807 um (half perimeter) in ``frn6``, against 1,091 um in route_04.
+
+**Scan.** Eight chains are stitched by location as in the base: seven of
+1,100 flip-flops and one of 1,095, with one lockup latch.
+
+Flow settings
+^^^^^^^^^^^^^
+
+Each difference from the base's flow is a setting of this level in
+frn6/settings.tcl, with the base's default in flow/settings.tcl, so that
+the base still rebuilds ``step1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 26 34
+
+   * - setting
+     - ``step1``
+     - ``frn6``
+     - reason
+   * - cut resistances
+     - the platform's, 2 ohms a Via1 to Via4 cut
+     - the technology LEF's, 20 ohms a cut
+     - sign-off reads the LEF's values, and with the platform's the base's
+       flow read setup 0.023 ns better than sign-off
+   * - hold margin
+     - 0.1 ns on every endpoint
+     - 0.05 ns on every endpoint, 0.1 ns at the SRAM inputs
+     - the base's flow read fast-corner hold 13 ps better than sign-off,
+       and its 0.1 ns everywhere added hold cells that sign-off does not
+       need (run record route_04_hold)
+   * - routed hold repair
+     - on the one extraction, capacitance times 1.12
+     - setup and limits on the slow corner's extraction (times 1.12),
+       then hold on the fast corner's (times 0.88)
+     - hold is judged at the fast corner, where sign-off extracts with
+       less capacitance and early paths run faster
+   * - electrical repair
+     - in the routed rounds, on extracted wires, 15% of each capacitance
+       limit and 10% of each slew limit kept in hand
+     - the same
+     - unchanged as a setting; ``step1`` still ended with a capture net
+       of the exponent banks at 276.5 of 300 fF at sign-off, so ``frn6``'s
+       sign-off run is read net by net against the 85% and 90% marks
+   * - outline, west pins
+     - ``frn``'s
+     - ``frn6``'s, west pins on Metal3 and Metal5
+     - sections Outline and Floorplan above
+
+The SRAM inputs get their larger margin as extra hold uncertainty on the
+SRAMs' clock pins, set in the flow alone. The committed constraints keep
+the specification's 50 ps. The clock tree is built as for ``frn``: leaves of
+at most six sinks, a buffer beside each clock pin, a maximum skew of
+0.15 ns and a sink slew of 0.2 ns at the slow corner.
+
+Two layouts were run through the whole flow. route_frn6_01 used the base's
+flow settings, with 0.1 ns of hold margin on every endpoint, and ended with
+setup at +1.348 ns. route_frn6_02 used the settings above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's own)
+     - route_frn6_02
+   * - flow to GDS
+     - 81 s on 8 threads
+   * - setup WNS after placement (ideal clocks)
+     - +1.380 ns
+   * - setup WNS at the end, slow corner
+     - +1.274 ns
+   * - hold WNS at the end, fast corner (flow's extraction)
+     - +0.098 ns
+   * - routing violations, antenna violations
+     - 0, 0
+   * - hold cells
+     - 1,660 (route_04: 1,786)
+
+These are the flow's figures. Sign-off's figures for ``frn6`` come from its
+own sign-off run.
+
+Risks at six lanes
+^^^^^^^^^^^^^^^^^^
+
+We expected these risks when we planned the derivative. The design review
+(Review of the six-lane derivative, SL1 to SL5) gives the run or check that
+answers each.
+
+#. An added 3:2 level of the carry-save tree ahead of the accumulator
+   loop. We expect none, because ``frn_acc``'s tree is built for six rows
+   at every lane count and its stage registers hold them, so six lanes add
+   no logic level to the one-cycle loop.
+#. Congestion where six lanes' aligners meet the trees, and where the
+   bands' sums reach the SRAM column.
+#. The density of the west pins.
+#. About a third more power through the same grid. ``step1`` drops
+   0.047% of the supply.
+#. Scan chains of about 1,100 flip-flops, against 904 in ``step1``.

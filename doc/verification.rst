@@ -792,3 +792,92 @@ of the logic that ECO B replaces which ran beside clock trunks in ``step1``;
 no routing of the new wires gives that coupling back. eco_05's own shifts
 were not decomposed. The target of a shift no larger than the new loads
 explain is therefore not met, and stands in ``tb/pending``.
+
+Six-lane derivative
+-------------------
+
+The six-lane derivative ``frn6`` (plan, Six-lane derivative) is verified
+by the second stepping's bench, locked as it stands, at six lanes. ``make
+frn6-source`` writes build/frn6/src from the committed files, the second
+stepping's patches and frn6/lanes.patch, which sets the top's default of
+``NUM_LANES`` to 6. design_frn6.json describes that copy. It sets the
+define ``FRN_LANES`` to 6 among the bench's defines (see `Lane counts`_),
+and lists the ten runs of the second stepping, grouped as in `Second
+stepping`_, with the case files of build/frn6/src/tests/cases.
+signoff/frn6.toml judges them against the derivative's targets (plan,
+Six-lane derivative, Targets). The function checks run with::
+
+   make frn6-source
+   signoff run signoff/frn6.toml --only lock,design,bench,coverage,mutants
+
+Sign-off run frn6.function made these checks, and all of them passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frn6.function
+   * - runs
+     - 10 of 10
+   * - lanes, lane rate
+     - 6, 1.0
+   * - interactions in cycles
+     - 4,128 in 688 (6.00 a cycle)
+   * - rate at 8.695 ns
+     - 690.05 M/s
+   * - reduction
+     - 192 cycles for 24 particles (8 a particle)
+   * - merge latency
+     - 8 cycles
+   * - coverage
+     - passed
+   * - mutants
+     - passed, with one control survivor, ``u_merge.taken`` without its
+       reset
+
+The survivor is the one that the second stepping keeps, and it is
+invisible at the ports for the same reason (see `Not covered`_).
+``frn_merge`` has no lane parameter and frn6/lanes.patch touches only the
+top, so ``frn6``'s merge is the second stepping's and the proofs of ``make
+proofs REVISION=step2`` carry over. They were not run on ``frn6``'s own
+copy.
+
+Layout and netlists
+^^^^^^^^^^^^^^^^^^^
+
+Sign-off's other checks judge the layout in build/frn6/flow (its synth.v,
+final.def and final.gds). Among them, gatesim runs the bench on the
+synthesized and the final netlist. The project's own scripts run on the
+same layout and sign-off run with ``make frn6-signoff-scripts``: scan shift
+through every chain, the four-state reset, current density, clock slew, the
+floorplan and keep-out targets on the final layout, and metal density. The
+clock wire check is the second stepping's alone, because ``frn6`` builds
+its clock tree anew.
+
+Sign-off was run on route_frn6_01, the layout made with the base's flow
+settings. The checks that had finished when this was written passed, and
+the rest were still running. ``frn6``'s sign-off run judges route_frn6_02,
+made with the derivative's own settings (plan, Six-lane derivative, Flow
+settings), and this document gives no sign-off or script figure for it
+yet. Until then the netlist runs, the four-state reset and the scan shift
+at six lanes stand unverified.
+
+CI
+^^
+
+``make ci`` runs, for ``frn6`` beside the base:
+
+* sign-off's lock, design, bench, coverage and mutants checks on the
+  copy that ``make frn6-source`` writes;
+* the flow through global placement (``make frn6-place``), whose checks
+  stop it on an unconstrained endpoint, an illegal macro or an unconnected
+  supply, as in the base's flow;
+* the equivalence proof of the placed netlist against the RTL (``make
+  frn6-equivalence``);
+* ``signoff run --early`` on the placed DEF (``make frn6-early``);
+* the floorplan and scan targets check on the placed design (``make
+  frn6-check-floorplan``).
+
+CI aims at 20 minutes with both levels. route_frn6_02 took 81 s on 8
+threads for the whole flow of ``frn6`` to GDS, so the layout steps add
+little to it.

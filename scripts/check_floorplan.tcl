@@ -220,6 +220,28 @@ foreach band {ax ay az pot} {
     set last_top [tcl::mathfunc::max {*}[dict get $west_order $band]]
 }
 expect {$bands_in_order} "pins: west bands x, y, z, pot from south to north, apart"
+# West pins on each layer stand at least four tracks apart, so that each has room for its wire.
+set west_by_layer {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [side $bterm] ne "west"} continue
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            dict lappend west_by_layer [[$shape getTechLayer] getName] [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        }
+    }
+}
+set least_pitch [expr {4 * $track_pitch_y}]
+dict for {layer centres} $west_by_layer {
+    set centres [lsort -integer $centres]
+    set closest ""
+    for {set i 1} {$i < [llength $centres]} {incr i} {
+        set gap [expr {[lindex $centres $i] - [lindex $centres [expr {$i - 1}]]}]
+        if {$closest eq "" || $gap < $closest} { set closest $gap }
+    }
+    if {$closest eq ""} continue
+    expect {[um $closest] >= $least_pitch - 1e-6} [format "pins: %d west pins on %s, at least %.2f um apart" \
+        [llength $centres] $layer [um $closest]]
+}
 set clock_y [[[$block findBTerm clk] getBBox] yMin]
 expect {abs($clock_y - [$die yMax] / 2.0) < 0.1 * [$die yMax]} [format "pins: clk at %.0f um on a west edge of %.0f um" [um $clock_y] $die_height]
 

@@ -378,9 +378,12 @@ is still to come, the row names the run and check that will give it.
        stand 2.55 um apart, against about 3.5 um for the base's 580.
      - medium
      - The west pins alternate between Metal3 and Metal5 in their
-       component bands, so pins on one layer are 5.09 um apart.
+       component bands, so pins on one layer are 5.04 um apart, but for
+       one pair of Metal3 pins 2.52 um apart where the odd-sized lane
+       control band meets the z band.
      - ``make frn6-check-floorplan`` (pin sides, signal pins no higher
-       than Metal5); route_frn6_02 with 0 routing violations; ``frn6``'s
+       than Metal5, west pins on each layer at least four tracks apart);
+       route_frn6_02 with 0 routing violations; ``frn6``'s
        sign-off run, checks routing, drc and lvs
    * - SL4
      - Six lanes draw about a third more power through a grid of the same

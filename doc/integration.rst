@@ -363,8 +363,10 @@ places and clock tree differ from those of the two revisions.
      - (1186.08, 1651.86) to (1571.04, 2188.62) um, 6.01% of the die, at
        the north-east corner
    * - west pins
-     - 842 on Metal3 and Metal5 in turn, 2.55 um apart, so 5.09 um apart
-       on each layer. From south to north they are grouped as x, y, lane
+     - 842 on Metal3 and Metal5 in turn within each band, 2.52 um apart
+       (422 on Metal3, 420 on Metal5). Pins on Metal5 stand at least 5.04 um
+       apart, and on Metal3 too but at the one band boundary where the lane
+       control's 31 pins end on Metal3 and the z band starts on it (2.52 um). From south to north they are grouped as x, y, lane
        control (with ``clk`` and ``rst_n``), z, potential and retry port.
    * - south pins
      - 102 on Metal4, child links 0 to 2

@@ -698,8 +698,12 @@ to north: x, y, the lane control (with ``clk`` and ``rst_n``), z, potential
 and the retry port. On Metal3 alone they would stand 2.55 um apart, about
 a quarter closer than the base's 580 west pins at about 3.5 um. We
 alternate them between the two horizontal signal layers, Metal3 and
-Metal5, so neighbours on one layer are 5.09 um apart and every pin's wire
-has more room to reach its port cell than in the base. The south, east and
+Metal5, so neighbours on one layer are 5.04 um apart and every pin's wire
+has more room to reach its port cell than in the base. The alternation
+starts again in each band, so where the lane control's 31 pins end on
+Metal3 the z band's first pin stands on Metal3 too, 2.52 um away. That
+pair still has six tracks between the pins' centres, and the floorplan
+check holds every layer to four. The south, east and
 north edges are as in ``frn``, with Metal3 pins on the east edge and
 Metal4 pins on the south and north edges.
 

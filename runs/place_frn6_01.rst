@@ -21,7 +21,8 @@ flip-flops, clock gates, 5 % derates and 0.26 ns of setup uncertainty, with idea
    * - keep-out
      - 384.96 x 536.76 um from (1186.08, 1651.86), 6.01 % of the die
    * - west pins
-     - 842, 2.55 um apart on average, Metal3 and Metal5 in turn (5.09 um on each layer)
+     - 842, 2.52 um apart, Metal3 and Metal5 in turn within each band (5.04 um on each layer,
+       but for two Metal3 pins 2.52 um apart where the lane control band meets the z band)
    * - setup WNS, TNS
      - +1.380 ns, 0
    * - hold WNS (ideal clocks, before hold repair)

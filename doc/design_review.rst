@@ -415,9 +415,9 @@ is still to come, the row names the run and check that will give it.
        survivor, already proved invisible). Gate-level runs need a netlist
        and were not made then.
      - sign-off run frn6.function (lock, design, bench, coverage and
-       mutants pass); ``frn6``'s sign-off run, check gatesim, on the
-       synthesized and final netlists. A bench fault that it shows is
-       listed with its failing case.
+       mutants pass); gatesim of route_frn6_01 and route_frn6_02, 20 runs
+       each on the synthesized and final netlists, all passed, so no bench
+       fault was found at six lanes
    * - DV2
      - route_04's worst setup path is the read of exponent bank 1 into its
        capture register. With the capture flip-flops moved to the far side
@@ -432,8 +432,8 @@ is still to come, the row names the run and check that will give it.
        onto the lane control and the merge, and the capture words span at
        most 807 um, against 1,091 um in route_04.
      - ``frn6``'s placement (capture spans, plan, Six-lane derivative,
-       Floorplan); ``frn6``'s sign-off run, checks electrical (worst
-       capacitance) and slack (the bank read paths)
+       Floorplan); route_frn6_02's sign-off: worst capacitance 54% of a
+       limit (an SRAM output), setup +1.341 ns
    * - DV3
      - The base's flow read fast-corner hold 13 ps better than sign-off
        (+0.121 against +0.108 ns). An endpoint that the flow repairs to
@@ -444,10 +444,10 @@ is still to come, the row names the run and check that will give it.
        measured gap until ``frn6``'s own is measured, and the SRAM inputs
        alone keep 0.1 ns. Routed hold is repaired on the fast corner's
        extraction.
-     - route_frn6_02: 1,660 hold cells against route_04's 1,786, and hold
-       +0.098 ns at the fast corner by the flow; the gap between the
-       flow's hold and sign-off's from ``frn6``'s sign-off run, check
-       slack
+     - route_frn6_01: the flow read 49 ps better than sign-off with one
+       extraction; route_frn6_02: 23 ps with hold repaired on the fast
+       corner's extraction, sign-off hold +0.075 ns, 1,660 hold cells
+       against route_04's 1,786 (run record route_frn6_02, Hold cells)
    * - DV4
      - Sign-off's size check allows 1.5 times ``cells``, so a ceiling of
        80,000 admits 120,000 cells and reads as a relaxed target.
@@ -471,4 +471,5 @@ is still to come, the row names the run and check that will give it.
        global placement with the equivalence proof of the placed netlist,
        ``signoff run --early`` on the placed DEF, and the floorplan and
        scan targets check.
-     - CI's log (``make ci``) of the commit that adds ``frn6`` to it
+     - ``bash .ci/run`` in a clean clone of commit a77ae0e: 14 steps, the
+       base's and ``frn6``'s, passed in 14 minutes

@@ -855,12 +855,21 @@ clock wire check is the second stepping's alone, because ``frn6`` builds
 its clock tree anew.
 
 Sign-off was run on route_frn6_01, the layout made with the base's flow
-settings. The checks that had finished when this was written passed, and
-the rest were still running. ``frn6``'s sign-off run judges route_frn6_02,
-made with the derivative's own settings (plan, Six-lane derivative, Flow
-settings), and this document gives no sign-off or script figure for it
-yet. Until then the netlist runs, the four-state reset and the scan shift
-at six lanes stand unverified.
+settings, and passed every check but the record, which had no row yet.
+route_frn6_02, made with the derivative's own settings (plan, Six-lane
+derivative, Flow settings), was rebuilt by ``make signoff RECORD=1`` in a
+clean clone and gave ``SIGNOFF PASS`` with 30 checks, then 31 in its release
+run. In that run gatesim passed its 20 runs (the ten bench runs on the
+synthesized and the final netlist, from random starts and from all ones),
+and the eight planted faults were each caught: the own scripts' six, a
+Metal3 plate over one density window, and an uplink register whose clock
+pin stands behind four delay cells, which sign-off's clocks check read as
+2.340 ns of port skew against 0.5. The own scripts all passed on that
+layout: every chain of 1,100 (one of 1,095) shifted its pattern out, no
+control output was unknown after reset, the worst current density was 0.199
+of a limit, no density window was over its maximum, and the floorplan and
+keep-out targets held. The hand-off views matched the layout within +3.4 ps
+at every corner.
 
 CI
 ^^
@@ -878,6 +887,6 @@ CI
 * the floorplan and scan targets check on the placed design (``make
   frn6-check-floorplan``).
 
-CI aims at 20 minutes with both levels. route_frn6_02 took 81 s on 8
-threads for the whole flow of ``frn6`` to GDS, so the layout steps add
-little to it.
+CI aims at 20 minutes with both levels. In a clean clone with an empty
+HOME, ``bash .ci/run`` passed its 14 steps in 14 minutes (commit a77ae0e),
+while three sign-off runs shared the machine.

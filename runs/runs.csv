@@ -9,3 +9,6 @@ eco_02,2026-12-24,910e757,signoff,1.244,0.00,0.104,0,0,786105,41745
 eco_03,2026-12-24,8cfa613,signoff,1.164,0.00,0.107,0,0,786170,41754
 eco_04,2026-12-24,3acd5a0,signoff,1.309,0.00,0.107,0,0,790204,42155
 eco_05,2026-12-25,31cc954,signoff,1.018,0.00,0.108,0,0,791331,42240
+place_frn6_01,2026-12-25,d6da90b,placed,1.380,0.00,-0.600,0,,869239,41337
+route_frn6_01,2026-12-25,d6da90b,signoff,1.375,0.00,0.084,0,0,957898,51279
+route_frn6_02,2026-12-25,a77ae0e,signoff,1.341,0.00,0.075,0,0,960505,52159

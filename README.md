@@ -11,63 +11,67 @@ proposes the next step's exponent at the root, and posts particles whose
 sums overflowed on a retry port. Sixteen such chips form a tree on a board,
 and fixed-point sums make the result exact and independent of arrival order.
 
-The block comes in two revisions. `step1` is the base design. `step2`, the
-second stepping, adds two functional ECOs to the routed `step1` database:
-ECO A declares overflow when the top three bits of a sum disagree (two bits
-of headroom), and ECO B takes a failed child chip out of the sum through a
-child mask in `CTRL[7:5]`.
+The block comes in two revisions and a derivative. `step1` is the base
+design. `step2`, the second stepping, adds two functional ECOs to the routed
+`step1` database: ECO A declares overflow when the top three bits of a sum
+disagree (two bits of headroom), and ECO B takes a failed child chip out of
+the sum through a child mask in `CTRL[7:5]`. Both run four force lanes
+(460 M/s). `frn6` is the block at the specification's six lanes (690 M/s):
+the second stepping's function with `NUM_LANES` = 6, laid out from RTL on an
+outline of its own.
 
-![layout of the routed block, SRAM column on the east, keep-out at the north-east corner](runs/route_04_small.png)
+![layout of the routed frn6, SRAM column on the east, keep-out at the north-east corner](runs/route_frn6_02_small.png)
 
-**Status.** Release 1.2 is commit 31cc954; releases 1.1 and 1.0 were
-commits 8cfa613 and 910e757. The commits after 31cc954 add the run records,
-documents and the row of `signoff/pending`, and change no source or script of the flow. Release 1.2's `step1` is the frozen base,
-rebuilt by `make signoff RECORD=1` in a clean clone of commit 3acd5a0 with
-an empty build folder (identical to run route_04, byte for byte), whose
-`frn` run gave `SIGNOFF PASS` and whose own scripts and views' check on
-`step1` passed. Its `step2` is run eco_05: in a clean clone of commit 31cc954,
-given a copy of that `step1` build and of `frn`'s record run, `make
-signoff-step2 RECORD=1` rebuilt the second stepping on that base and gave `frn_eco` `SIGNOFF PASS` (31 checks, DRC with the kit's extra rules), with the own scripts of
-`step2` all passing (scan shift, four-state reset, current density, clock slew, floorplan and keep-out, metal density, clock wires); `make views check-views REVISION=step2` passed at every corner.
-The release runs (`signoff run --release`) then gave `SIGNOFF PASS` on both layouts (`frn` 31 checks, `frn_eco` 32, record check passed). The
-`step2` of commit 3acd5a0 (run eco_04) is not released: its `frn_eco` run
-failed on the clock wire check's planted fault (the fault's clean run read
-parasitics that no longer compare), and it showed that the stages' check of
-nets whose capacitance an ECO moves never fired (a unit fault); commits
-f0780d8 and 31cc954 mend both. `signoff/pending` holds one row: the clock
-arrival target of the second stepping, which three attempts have not met,
-so **the design is not signed off** against that target; every check that
-the `signoff` command makes passes on both revisions. Every figure below
-comes from the release 1.2 runs: route_04 for `step1` and eco_05 for
-`step2`.
+**Status.** Release 2.0 is commit a77ae0e; releases 1.2, 1.1 and 1.0 were
+commits 31cc954, 8cfa613 and 910e757. The commits after a77ae0e add run
+records, documents and one check of the floorplan script (west pin
+pitch), and change no source, setting or script of the flow. In a clean
+clone of a77ae0e with an empty build folder, `make signoff RECORD=1`
+rebuilt `step1` (the same `final.def` as route_04, byte for byte),
+`step2` on it and `frn6` (the same `final.def` as run route_frn6_02), and
+ran the three sign-off runs side by side with `--record`: `frn` (30 checks),
+`frn_eco` (31) and `frn6` (30, with its eight planted faults) each gave
+`SIGNOFF PASS`, and every own script and the views' check passed on the
+three layouts. The release runs (`make signoff-release`) then gave
+`SIGNOFF PASS` on all three (`frn` 31 checks, `frn_eco` 32, `frn6` 31,
+record check included). Every figure in the
+`frn6` column below comes from that run (route_frn6_02). The `step1` and
+`step2` columns name runs route_04 and eco_05 of release 1.2: release 2.0
+rebuilt both layouts byte for byte, and its sign-off gave the same figures. The open list (`tb/pending`) holds
+one row, the clock arrival target of `step2`, which three attempts have not
+met, so **the design is not signed off** against that target; every check
+that the `signoff` command makes passes on all three layouts.
 
 ## Targets and results
 
-| target | specification | `step1` (route_04) | `step2` (eco_05) |
-|---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow 1.08 V 125 C | setup +1.396 ns, TNS 0 | setup +1.018 ns, TNS 0 |
-| hold | 50 ps uncertainty, all corners, both modes | +0.107 ns worst (fast) | +0.108 ns worst (fast) |
-| APB clock | 50 MHz, asynchronous | met; crossings bounded at 8.695 ns both ways | met |
-| scan shift | 25 MHz, 8 chains | setup +18.1 ns; 7 chains of 904 and 1 of 903, all shifted | chain 5 holds 906, all shifted |
-| throughput | six interactions per cycle, 690 M/s, at six lanes; four to six lanes accepted | 460 M/s at four lanes (lane rate 1.0): four lanes come nearest the 32,000-cell plan (synth_01) | 460 M/s |
-| reduction | one particle every 8 cycles | 8.0 cycles per particle | 8.0 |
-| merge latency | at most 11 cycles | 8 cycles | 8 cycles |
-| size | about 32,000 cells; at most 64,000 | 32,277 synthesized (30,765 logic cells), 41,428 placed | 32,325 synthesized, 42,240 placed |
-| outline | die area 3,055,700 to 3,056,700 um2, aspect 1.4, 46% start | die 1480.80 x 2063.88 um, 3,056,194 um2; core 1440.48 x 2018.52 um, 46.0% | same outline |
-| keep-out | about 6% at the north-east corner, nothing below TopMetal1 | 362.88 x 506.52 um, 6.01%; no row within 1.92 um | unchanged |
-| port-register skew | sign-off's 0.5 ns (`clk`), 0.6 ns (`apb_pclk`), 1.2 ns (shift) | 0.138 ns worst (func and shift, slow) | 0.140 ns worst |
-| clock tree | IHP fanout limit 8 | a buffer at each clock pin, then 1,743 buffers on 1,355 leaves of at most 6 sinks; latency 1.83 ns, skew 0.25 ns | tree and its wires unchanged, 2 sinks added on branches of 7.8 and 12.0 um |
-| electrical | Liberty's slew, capacitance and fanout limits | worst capacitance 276.5 of 300 fF | no cell pin within 27.6 fF of its capacitance limit (worst pin an SRAM output, 36.4 of 64 fF); nets that the ECOs created, rerouted or coupled anew at most 81.5% of capacitance and 83.2% of slew limits |
-| static IR drop | 3% per rail | 0.047% (0.56 mV), feed points at 150 um | 0.046% (0.56 mV) |
-| current density | within the technology LEF | worst 0.256 of a limit (Metal1 rail) | worst 0.258 of a limit |
-| metal density | no window over a maximum | Activ 35.3%, metals at most 31.5% (limits 65%, 75%) | Activ 35.5%, metals at most 31.7% |
-| power | (not a target) | 34.2 mW at typical on the workload, 7.2 mW by sign-off's clock figure | 34.3 mW |
-| DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
-| ECO budget | at most 400 existing instances moved or resized per ECO | | ECO A 0, ECO B 0 |
-| clock wires of `step2` | the clock tree kept as built | | 1,913 of 1,915 clock nets as in `step1`, 2 leaves with a branch added; at the leaves at most 1.7 ps beyond the new load, elsewhere at most -9.0 ps (0.47%, slow); the target stands in `signoff/pending` |
-| hand-off views | the plan's bound of 10 ps on an optimistic model figure | at most +2.2 ps (slow), +1.9 (typical), +1.4 (fast) | +2.2, +1.9, +1.4 ps |
-| coverage | 90% lines and branches | 99.75% lines, 98.63% branches | 99.75%, 98.63% |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; both survivors proved invisible at the ports | 30 of 30, 19 of 20; the survivor proved invisible too |
+| target | specification | `step1` (route_04) | `step2` (eco_05) | `frn6` (route_frn6_02) |
+|---|---|---|---|---|
+| core clock | 115 MHz (8.695 ns), slow 1.08 V 125 C | setup +1.396 ns, TNS 0 | setup +1.018 ns, TNS 0 | setup +1.341 ns, TNS 0 (typical +2.673, fast +3.352) |
+| hold | 50 ps uncertainty, all corners, both modes | +0.107 ns worst (fast) | +0.108 ns worst (fast) | +0.075 ns worst (fast; slow +0.212, typical +0.133), both modes |
+| APB clock | 50 MHz, asynchronous | met; crossings bounded at 8.695 ns both ways | met | met |
+| scan shift | 25 MHz, 8 chains | setup +18.1 ns; 7 chains of 904 and 1 of 903, all shifted | chain 5 holds 906, all shifted | setup +17.6 ns; 7 chains of 1,100 and 1 of 1,095, 1 lockup latch, all shifted |
+| throughput | six interactions per cycle, 690 M/s, at six lanes; four to six lanes accepted | 460 M/s at four lanes (lane rate 1.0): four lanes come nearest the 32,000-cell plan (synth_01) | 460 M/s | 690.05 M/s at six lanes (lane rate 1.0) |
+| reduction | one particle every 8 cycles | 8.0 cycles per particle | 8.0 | 8.0 |
+| merge latency | at most 11 cycles | 8 cycles | 8 cycles | 8 cycles |
+| size | about 32,000 cells; at most 64,000 (`frn6`: about 40,000, at most 80,000) | 32,277 synthesized (30,765 logic cells), 41,428 placed | 32,325 synthesized, 42,240 placed | 41,330 synthesized (39,415 logic cells, 8,795 flip-flops, 161 clock gates), 52,159 placed; cell area 960,505 um2, 48.8% of the core |
+| outline | aspect 1.4, 46% start; die area fixed at freeze | die 1480.80 x 2063.88 um, 3,056,194 um2; core 1440.48 x 2018.52 um, 46.0% | same outline | die 1571.04 x 2188.62 um, 3,438,410 um2; core 1530.72 x 2143.26 um, 46.0% |
+| keep-out | about 6% at the north-east corner, nothing below TopMetal1 | 362.88 x 506.52 um, 6.01%; no row within 1.92 um | unchanged | 384.96 x 536.76 um, 6.01% |
+| west pins | on the west edge | 580 on Metal3, 3.36 um apart | unchanged | 842 on Metal3 and Metal5 in turn, 5.04 um apart on each layer (one Metal3 pair 2.52 um apart at a band boundary) |
+| port-register skew | sign-off's 0.5 ns (`clk`), 0.6 ns (`apb_pclk`), 1.2 ns (shift) | 0.138 ns worst (func and shift, slow) | 0.140 ns worst | 0.131 ns (`clk`), 0.012 ns (`apb_pclk`), 0.167 ns in shift |
+| clock tree | IHP fanout limit 8 | a buffer at each clock pin, then 1,743 buffers on 1,355 leaves of at most 6 sinks; latency 1.83 ns, skew 0.25 ns | tree and its wires unchanged, 2 sinks added on branches of 7.8 and 12.0 um | built as `step1`'s; latency 1.486 ns (slow), 0.941 (typical), 0.634 (fast); skew 0.266 ns; clock-pin slew at typical 56.6 ps of 150 |
+| electrical | Liberty's slew, capacitance and fanout limits | worst capacitance 276.5 of 300 fF | no cell pin within 27.6 fF of its capacitance limit (worst pin an SRAM output, 36.4 of 64 fF); nets that the ECOs created, rerouted or coupled anew at most 81.5% of capacitance and 83.2% of slew limits | worst capacitance 54% of its limit (an SRAM output, 34.3 of 64 fF), worst slew 75% (an SRAM address, 0.449 of 0.595 ns), fanout at most 8 |
+| static IR drop | 3% per rail | 0.047% (0.56 mV), feed points at 150 um | 0.046% (0.56 mV) | 0.036% VDD (0.43 mV), 0.029% VSS |
+| current density | within the technology LEF | worst 0.256 of a limit (Metal1 rail) | worst 0.258 of a limit | worst 0.199 of a limit (Metal1 rail) |
+| metal density | no window over a maximum | Activ 35.3%, metals at most 31.5% (limits 65%, 75%) | Activ 35.5%, metals at most 31.7% | Activ 34.9%, metals at most 31.2% |
+| power | (not a target) | 34.2 mW at typical on the workload, 7.2 mW by sign-off's clock figure | 34.3 mW | 39.2 mW at typical on the workload, 7.4 mW clock |
+| hold cells | | 1,786 | | 1,660 (run record route_frn6_02) |
+| wire length | | 2.63 m | 2.75 m | 3.16 m |
+| DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
+| ECO budget | at most 400 existing instances moved or resized per ECO | | ECO A 0, ECO B 0 | |
+| clock wires of `step2` | the clock tree kept as built | | 1,913 of 1,915 clock nets as in `step1`, 2 leaves with a branch added; at the leaves at most 1.7 ps beyond the new load, elsewhere at most -9.0 ps (0.47%, slow); the target stands in `tb/pending` | |
+| hand-off views | the plan's bound of 10 ps on an optimistic model figure | at most +2.2 ps (slow), +1.9 (typical), +1.4 (fast) | +2.2, +1.9, +1.4 ps | at most +3.4 ps (slow), +3.0 (typical), +1.3 (fast) |
+| coverage | 90% lines and branches | 99.75% lines, 98.63% branches | 99.75%, 98.63% | 99.75%, 98.63% |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; both survivors proved invisible at the ports | 30 of 30, 19 of 20; the survivor proved invisible too | 30 of 30, 19 of 20; the survivor is `step2`'s (`u_merge.taken` never reset), whose proof was made on `step2`'s sources and not repeated on `frn6`'s |
 
 ## What is closed and what is open
 
@@ -85,12 +89,25 @@ fail on a planted fault and registered with the
 sign-off run; proofs that the two surviving mutants cannot be seen at the
 ports; hand-off views for each revision, built by make, and their check
 against the layout, which passes at every corner and is seen to fail on
-four damaged views. `signoff/pending` holds the clock arrival target of
-`step2`, below.
+four damaged views. For `frn6`: its sources made by make from the
+second stepping's patches and one line of its own (the `NUM_LANES`
+default); the locked bench at six lanes in every check that sign-off makes,
+gate level included; its outline, west pins on two layers, SRAM column and
+exponent banks; its flow settings (the LEF's cut resistances, hold margins
+of 0.05 ns and 0.1 ns at the SRAM inputs, routed hold repair on the fast
+corner's extraction); CI beside the base's; its own scripts registered with
+its sign-off as planted faults, with new faults for metal density and
+port-register skew; hand-off views. `frn6`'s RTL is frozen: its sources
+(the second stepping's with `NUM_LANES` = 6, no change of its own beyond
+that default) and its outline of 1571.04 x 2188.62 um are fixed, and a
+goal on the die area in `signoff/frn6.toml` holds the outline until the
+limits carry it. A later RTL change needs a reason from a report, a review
+or a failing test. `tb/pending` holds the clock arrival target of `step2`,
+below.
 
 Open, and weaknesses found on the way:
 
-- Clock arrivals of `step2` (the row of `signoff/pending`): no existing
+- Clock arrivals of `step2` (the row of `tb/pending`): no existing
   clock wire of `step2` differs from `step1`'s, and the two leaves that took
   ECO B's flip-flops only gained their branches, but arrivals at existing
   sinks still move by more than the new loads explain. At sign-off's slow
@@ -121,9 +138,8 @@ Open, and weaknesses found on the way:
   LEF's values too.
 - `step1` keeps the net of `u_expo.g_capture[0].word[22]` at 276.5 of
   300 fF, where a flip-flop in `u_expo` drives 1,500 to 1,700 um round the
-  exponent banks and the flow repaired it on estimated wires only. The next
-  base should repair the margins again on extracted wires after routing and
-  place the capture flip-flops on the side of the banks that they feed. The
+  exponent banks. On `frn6` no net stands above 54% of its capacitance
+  limit or 75% of its slew limit at sign-off. The
   ECO stages hold every net that they create or reroute, and every other
   net whose extracted capacitance they move by more than 1.5 fF, to 85% of
   its capacitance and 90% of its slew limit (eco_05: 2,332 and 589 nets in
@@ -140,10 +156,41 @@ Open, and weaknesses found on the way:
   acts on every endpoint, and route_04's longer clock tree brought more
   paths under it (run record route_04_hold). Why scan inputs took 187 more
   is not explained. The remedy (margin at the SRAM inputs alone, fast-corner
-  extraction for hold repair) goes to the next base, untried.
-- The flow extracts once with the slow corner's capacitance, so its hold at
-  the fast corner reads 13 ps better than sign-off's on `step1`; the hold
-  margin covers it.
+  extraction for hold repair) is in `frn6`'s settings, and the base keeps
+  its own as released.
+- The base's flow extracts once with the slow corner's capacitance, so its
+  hold at the fast corner reads 13 ps better than sign-off's on `step1`; the
+  hold margin covers it. On `frn6` the same extraction read 49 ps better
+  (route_frn6_01); with hold repaired on the fast corner's extraction the
+  gap is 23 ps (route_frn6_02), inside its 0.05 ns margin.
+- `frn6` carries 1,660 hold cells, 994 of them on port inputs, 923 on the
+  six lanes' data inputs into their aligners. Their input delay of 0 ns
+  counts from the mean clock arrival and the aligners' leaves arrive 0.04
+  to 0.08 ns after it, so about 840 of those cells only buy the flow's
+  0.05 ns margin at endpoints that meet sign-off's hold without them (run
+  record route_frn6_02). A margin that leaves port inputs out, or a tree
+  that brings those leaves nearer the mean, is untried.
+- `frn6`'s west pins alternate between Metal3 and Metal5 within each band,
+  and the alternation starts again in each band. The lane control band has
+  31 pins, so at its top two Metal3 pins stand 2.52 um apart (six tracks)
+  where every other pair on a layer stands 5.04 um apart. The layout is
+  clean, and the floorplan check's four-track rule, added after release 2.0
+  and run on its layout by hand, passes. The floorplan log's pitch line
+  gives the mean (2.55 and 5.09 um), not these figures.
+- `frn6`'s exponent banks keep the base's place and orientation above the
+  uplink buffer, pins down into a channel that opens west onto the lane
+  control and the merge, with the capture flip-flops at the pins. No
+  rotated bank was tried, since the SRAMs' supply pins run upright on
+  Metal4 and the grid's Metal5 straps would then run beside them. The
+  capture words span at most 807 um (1,091 in route_04), and sign-off's
+  worst capacitance on `frn6` is 54% of a limit, at an SRAM output.
+- `make signoff` runs the three sign-off runs side by side. In the release
+  run that took about 42 GB of the machine's 47 at its peak, during the
+  mutant and DRC phases; a smaller machine should run them one at a time
+  (`make signoff-step1`, `signoff-step2`, `signoff-frn6`).
+- The mutant proofs were made on `step2`'s sources. `frn6`'s one survivor is
+  the same register (`u_merge.taken`), in a module without a lane
+  parameter, but the proof was not repeated on `frn6`'s copy.
 - The protocol models now drain a masked child's FIFO one flit a cycle as
   the RTL does, and the step2 bench holds the drain cases. The models leave
   out the third child, changes of `CHILD_EN`, a child that sends without
@@ -152,9 +199,9 @@ Open, and weaknesses found on the way:
   clear takes effect misframes, which the board's rule (clear only once the
   `CTRL` write has completed) avoids and no bench case shows.
 - The bench serves a top of four to six lanes unchanged (define
-  `FRN_LANES`); at five and six lanes all runs pass at RTL level, six lanes
-  at 690.05 M/s (`make bench-lanes`, outside CI). Netlist, four-state and
-  random-start runs were not made at those lane counts.
+  `FRN_LANES`). At six lanes it runs in every check of `frn6`'s sign-off,
+  netlists from random starts included; five lanes were run at RTL level
+  only (`make bench-lanes`, outside CI).
 - The mutant proofs cover the merge (and, for the idle term, the packer and
   local FIFO) of both revisions; the child FIFOs' mask and drain of ECO B
   lie outside them and are covered by the step2 bench and the drain model.
@@ -169,12 +216,13 @@ Open, and weaknesses found on the way:
 |---|---|
 | `rtl/` | SystemVerilog RTL of `step1`, one module per file, top `frn` (frozen) |
 | `eco/` | the second stepping: RTL and testbench patches, and the make file of its ECO stages |
-| `tb/`, `tests/` | self-checking testbench, reference model, test inputs, own check benches, proofs and fault cases |
+| `tb/`, `tests/` | self-checking testbench, reference model, the list of open items (`tb/pending`), test inputs, own check benches, proofs and fault cases |
 | `model/` | Murphi models of the messages, the child FIFO drain and the exponent pipeline (`make model`, outside CI) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the layout flow: setup, floorplan, grid, placement, scan, clock tree, routing, finishing, timing ECO, functional ECO stages, views |
 | `scripts/` | own checks: floorplan targets, scan shift, four-state reset, current density, clock slew, clock wires of `step2`, metal density, views against the layout; clock, hold-cell and ECO figures |
-| `signoff/` | sign-off configurations (`frn.toml` for `step1`, `frn_eco.toml` for `step2`, settings both share), locked limits, open items |
+| `frn6/` | the six-lane derivative: its one-line RTL patch, flow settings and make file |
+| `signoff/` | sign-off configurations (`frn.toml` for `step1`, `frn_eco.toml` for `step2`, `frn6.toml`, settings they share, feed points of each outline), locked limits |
 | `doc/` | plan (specification), interface, integration notes, design review, verification |
 | `runs/` | table of runs, run records, layout pictures, sign-off figures |
 | `tools/` | the tool layer: which tool runs each step, its versions and options (see tools/README.rst) |
@@ -189,7 +237,8 @@ project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 that they are installed.
 
 - Test command (what CI runs): `make ci`
-- Both revisions from a clean build, their sign-off runs side by side, and the own scripts and the hand-off views' check on both layouts: `make signoff` (about two hours; `RECORD=1` writes `runs/signoff.csv`), then the release runs on those layouts: `make signoff-release`. One revision at a time: `make signoff-step1`, then `make signoff-step2`
+- Every level from a clean build, the three sign-off runs side by side, and the own scripts and the hand-off views' check on the three layouts: `make signoff` (about two and a half hours, in about 42 GB; `RECORD=1` writes `runs/signoff.csv`), then the release runs on those layouts: `make signoff-release`. One level at a time: `make signoff-step1`, then `make signoff-step2`, and `make signoff-frn6`
+- Any flow or check target on `frn6`'s own build: `make frn6-TARGET` (for example `make frn6-place`, `make frn6-signoff-scripts`, `make frn6-views frn6-check-views`)
 - The second stepping on an existing `step1` layout: `make step2`
 - Hand-off views and their check: `make views check-views REVISION=step1` (or `step2`)
 - The own scripts on a layout: `make signoff-scripts REVISION=step1` (or `step2`), and their planted faults: `make signoff-script-faults`

@@ -80,9 +80,9 @@ table, with the second stepping's review (ER1 to ER10); the protocol
 models, with ECO B's drain as built; the RTL and testbench of `step1`, frozen; the second stepping's
 patches in `eco/` (RTL, reference model, testbench) and its ECO stages on the
 routed `step1` database, proved equivalent to the patched RTL; constraints
-for both modes; the flow from synthesis to GDS; the whole sign-off of both
-revisions from a clean checkout (`make signoff`; for release 1.2, `step2`
-again by `make signoff-step2` on the same base), and their release runs; the project's own scripts on both layouts (scan shift, four-state
+for both modes; the flow from synthesis to GDS; the whole sign-off of all
+three levels from a clean checkout (`make signoff`), and their release
+runs; the project's own scripts on every layout (scan shift, four-state
 reset, current density, clock slew, floorplan and keep-out targets, metal
 density, and for `step2` its clock wires against `step1`'s), each seen to
 fail on a planted fault and registered with the

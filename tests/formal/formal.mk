@@ -3,18 +3,33 @@
 FORMAL_PROOFS := merge_taken local_idle
 
 # The second stepping's proofs run on its patched copy of the sources, where their own patch has
-# fitted the miters to the new ports and registers.
-ifeq ($(REVISION),step2)
-FORMAL := build/step2/formal
-FORMAL_SOURCE := build/step2/src/
-FORMAL_COPY := build/step2/src/design.json
+# fitted the miters to the new ports and registers. frn6's run on its own copy, which holds the same
+# patches and six lanes; the job files, whose patch names the second stepping's folders, are copied
+# into its formal folder with those names changed.
+ifneq ($(filter $(REVISION),step2 frn6),)
+FORMAL := build/$(REVISION)/formal
+FORMAL_SOURCE := build/$(REVISION)/src/
+FORMAL_COPY := build/$(REVISION)/src/design.json
 
-build/step2/src/rtl/%.sv: build/step2/src/design.json ;
-build/step2/src/tests/formal/%.patch: build/step2/src/design.json ;
+build/$(REVISION)/src/rtl/%.sv: build/$(REVISION)/src/design.json ;
+build/$(REVISION)/src/tests/formal/%.patch: build/$(REVISION)/src/design.json ;
 else
 FORMAL := build/formal
 FORMAL_SOURCE :=
 FORMAL_COPY :=
+endif
+ifeq ($(REVISION),frn6)
+FORMAL_JOBS := $(FORMAL)/jobs
+FORMAL_COPY += $(patsubst %,$(FORMAL)/jobs/%.sby,$(FORMAL_PROOFS))
+
+$(FORMAL)/jobs/%.sby: $(FORMAL_SOURCE)tests/formal/%.sby
+	mkdir -p $(@D)
+	sed 's|build/step2/|build/frn6/|g' $< > $@.new
+	! grep -q 'build/step2' $@.new
+	mv $@.new $@
+build/frn6/src/tests/formal/%.sby: build/frn6/src/design.json ;
+else
+FORMAL_JOBS := $(FORMAL_SOURCE)tests/formal
 endif
 
 .PHONY: proofs proofs-faults
@@ -32,7 +47,7 @@ FORMAL_FAULTS := $(FORMAL)/fault_flit/frn_merge_mutant.sv $(FORMAL)/fault_pid_co
 # $(call sby_task,PROOF,TASK) runs one task and leaves sby's exit status in $status
 define sby_task
 start=$$(date +%s); \
-$(SBY) -f $(FORMAL_SOURCE)tests/formal/$(1).sby -d $(FORMAL)/$(1)_$(2) $(2) > $(FORMAL)/$(1)_$(2).log 2>&1; status=$$?; \
+$(SBY) -f $(FORMAL_JOBS)/$(1).sby -d $(FORMAL)/$(1)_$(2) $(2) > $(FORMAL)/$(1)_$(2).log 2>&1; status=$$?; \
 seconds=$$(( $$(date +%s) - start ))
 endef
 

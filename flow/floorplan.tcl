@@ -102,19 +102,46 @@ foreach {role orientation gap} $column {
     set y [expr {$y + $sram_height}]
 }
 
-# exponent banks above the uplink buffer, pins down towards it
+# exponent banks above the uplink buffer: side by side with their pins down towards it, or stacked
+# at the column's west edge, turned so that their pin edges face west towards the logic
 set bank_width [microns [[[dict get $macros bank0] getMaster] getWidth]]
 set bank_height [microns [[[dict get $macros bank0] getMaster] getHeight]]
 set bank_y [snap_up [expr {$y + $bank_channel}] $core_lly $row_height]
-set bank1_x [expr {$core_urx - $bank_width}]
-set bank0_x [expr {$bank1_x - $bank_gap - $bank_width}]
-place_macro -macro_name [[dict get $macros bank0] getName] -location [list $bank0_x $bank_y] -orientation R0 -exact
-place_macro -macro_name [[dict get $macros bank1] getName] -location [list $bank1_x $bank_y] -orientation R0 -exact
-dict set macro_boxes bank0 [list $bank0_x $bank_y [expr {$bank0_x + $bank_width}] [expr {$bank_y + $bank_height}]]
-dict set macro_boxes bank1 [list $bank1_x $bank_y [expr {$bank1_x + $bank_width}] [expr {$bank_y + $bank_height}]]
-if {$bank_y + $bank_height > $keepout_lly} {
-    error [format "floorplan: the banks reach %.2f um, above the keep-out's lower edge at %.2f um" \
-        [expr {$bank_y + $bank_height}] $keepout_lly]
+switch $bank_arrangement {
+    row {
+        set bank_orientation R0
+        set bank1_x [expr {$core_urx - $bank_width}]
+        set bank0_x [expr {$bank1_x - $bank_gap - $bank_width}]
+        set bank0_y $bank_y
+        set bank1_y $bank_y
+    }
+    stack {
+        # turned a quarter, each bank stands bank_height wide and bank_width tall
+        set bank_orientation R270
+        lassign [list $bank_height $bank_width] bank_width bank_height
+        set bank0_x $column_x
+        set bank1_x $column_x
+        set bank0_y $bank_y
+        set bank1_y [snap_up [expr {$bank_y + $bank_height + $bank_gap}] $core_lly $row_height]
+    }
+    default { error "floorplan: bank_arrangement is row or stack, not $bank_arrangement" }
+}
+foreach bank {bank0 bank1} {
+    set bank_x [set ${bank}_x]
+    set bank_y [set ${bank}_y]
+    place_macro -macro_name [[dict get $macros $bank] getName] -location [list $bank_x $bank_y] \
+        -orientation $bank_orientation -exact
+    set box [[dict get $macros $bank] getBBox]
+    if {abs([microns [$box xMin]] - $bank_x) > 1e-6 || abs([microns [$box yMin]] - $bank_y) > 1e-6 ||
+            abs([microns [$box dx]] - $bank_width) > 1e-6 || abs([microns [$box dy]] - $bank_height) > 1e-6} {
+        error "floorplan: $bank stands at ([microns [$box xMin]] [microns [$box yMin]]), not at ($bank_x $bank_y)"
+    }
+    dict set macro_boxes $bank [list $bank_x $bank_y [expr {$bank_x + $bank_width}] [expr {$bank_y + $bank_height}]]
+    if {$bank_x + $bank_width > $keepout_llx && $bank_y + $bank_height > $keepout_lly} {
+        error [format "floorplan: %s reaches (%.2f %.2f), inside the keep-out from (%.2f %.2f)" \
+            $bank [expr {$bank_x + $bank_width}] [expr {$bank_y + $bank_height}] $keepout_llx $keepout_lly]
+    }
+    if {$bank_y + $bank_height > $core_ury} { error "floorplan: $bank reaches above the core" }
 }
 foreach inst [dict values $macros] { $inst setPlacementStatus FIRM }
 dict for {role box} $macro_boxes { puts [format "floorplan: %-7s %8.2f %8.2f %8.2f %8.2f" $role {*}$box] }
@@ -122,7 +149,7 @@ dict for {role box} $macro_boxes { puts [format "floorplan: %-7s %8.2f %8.2f %8.
 # rows: none under the macros, none in the keep-out
 # The single-port SRAMs' N-well reaches their side edges. Rows that stop 2 um short left 1.76 um of
 # P-well between it and the cells' N-well, under the 1.8 um of rule NW.b1, so they stop 4 um short.
-cut_rows -halo_width_x 4.0 -halo_width_y 2.0 -row_min_width 20.0
+cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y -row_min_width 20.0
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] < [dbu [expr {$keepout_lly - $keepout_row_margin}]] || [$box xMax] <= [dbu [expr {$keepout_llx - $keepout_row_margin}]]} continue
@@ -169,8 +196,10 @@ proc spread_pins {edge names from to} {
     foreach name $names {
         switch $edge {
             west {
-                # alternate layers, so that each layer's pins stand twice the step apart
-                set layer [lindex $::west_pin_layers [expr {$index % [llength $::west_pin_layers]}]]
+                # alternate layers along the whole edge, so that each layer's pins stand twice the
+                # step apart, across band boundaries too
+                set layer [lindex $::west_pin_layers [expr {$::west_pin_index % [llength $::west_pin_layers]}]]
+                incr ::west_pin_index
                 place_pin -pin_name $name -layer $layer -location [list 0 $position] -force_to_die_boundary
             }
             east { place_pin -pin_name $name -layer $::pin_layer_vertical_edge -location [list $::die_width $position] -force_to_die_boundary }
@@ -195,8 +224,7 @@ set west_groups [list \
 set west_count 0
 foreach band $west_bands { incr west_count [llength [dict get $west_groups $band]] }
 set west_step [expr {$core_height / $west_count}]
-puts [format "floorplan: %d west pins, %.2f um apart, %.2f um on each of %s" $west_count $west_step \
-    [expr {$west_step * [llength $west_pin_layers]}] [join $west_pin_layers {, }]]
+set west_pin_index 0
 set y $core_lly
 foreach band $west_bands {
     set names [dict get $west_groups $band]
@@ -204,6 +232,28 @@ foreach band $west_bands {
     spread_pins west $names $y $top
     set y $top
 }
+# the closest pair of west pins on each layer, as placed
+set west_centres {}
+foreach band $west_bands {
+    foreach name [dict get $west_groups $band] {
+        foreach pin [[$block findBTerm $name] getBPins] {
+            foreach shape [$pin getBoxes] {
+                dict lappend west_centres [[$shape getTechLayer] getName] [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            }
+        }
+    }
+}
+set west_closest {}
+dict for {layer centres} $west_centres {
+    set centres [lsort -integer $centres]
+    set closest ""
+    foreach low [lrange $centres 0 end-1] high [lrange $centres 1 end] {
+        if {$closest eq "" || $high - $low < $closest} { set closest [expr {$high - $low}] }
+    }
+    lappend west_closest [format "%d on %s at least %.2f um apart" [llength $centres] $layer \
+        [expr {$closest eq "" ? 0.0 : [microns $closest]}]]
+}
+puts [format "floorplan: %d west pins every %.2f um, %s" $west_count $west_step [join $west_closest {, }]]
 
 # south: child links under the SRAM column
 spread_pins south [port_bits {child0_valid child0_data child0_credit child1_valid child1_data child1_credit \
@@ -213,8 +263,10 @@ spread_pins south [port_bits {child0_valid child0_data child0_credit child1_vali
 set uplink_box [dict get $macro_boxes uplink]
 set local_box [dict get $macro_boxes local]
 spread_pins east [port_bits {up_valid up_data up_credit}] [lindex $local_box 3] [lindex $uplink_box 3]
+# (up to the top of bank0)
+set host_top [lindex [dict get $macro_boxes bank0] 3]
 spread_pins east [port_bits {host_valid host_ready host_we host_addr host_wdata host_rvalid host_rdata}] \
-    [lindex $uplink_box 3] [expr {$bank_y + $bank_height}]
+    [lindex $uplink_box 3] $host_top
 
 # north: test ports and APB, west of the keep-out
 set north_names [port_bits {test_mode test_se test_si test_so apb_psel apb_penable apb_pwrite apb_paddr \

@@ -22,6 +22,12 @@ set channel_b 120.0
 set channel_c 80.0
 set bank_channel 60.0
 set bank_gap 10.0
+# exponent banks: "row", side by side above the uplink buffer at R0 with their pins down; or
+# "stack", one above the other at the column's west edge, turned R270 so that their pin edges face west
+set bank_arrangement row
+# rows stop this far from a macro's side and from its top and bottom edges (see the floorplan)
+set row_halo_x 4.0
+set row_halo_y 2.0
 set column [list \
     child0 MX 0.0 \
     child1 R0 $channel_a \

@@ -8,9 +8,16 @@ set core_height 2143.26
 set die_width 1571.04
 set die_height 2188.62
 
+# exponent banks
+# Stacked at the column's west edge and turned R270, so that their pin edges face west onto the lane
+# control, the merge and the host port, which read them. Turned, the banks' N-well reaches their top
+# and bottom edges, so rows stop 4 um short there too, as they do beside every macro's sides.
+set bank_arrangement stack
+set row_halo_y 4.0
+
 # pins
-# Six lanes put 842 pins on the west edge: every other pin goes on Metal5, so each layer's
-# pins stand about 5 um apart.
+# Six lanes put 842 pins on the west edge: every other pin along the edge goes on Metal5, so each
+# layer's pins stand about 5 um apart.
 set west_pin_layers {Metal3 Metal5}
 
 # repair

@@ -130,17 +130,26 @@ dict for {role spec} $macro_names {
     if {[llength $found] == 1} { dict set macros $role [lindex $found 0] }
 }
 set orientations [dict create {*}[concat {*}[lmap {role orientation gap} $column { list $role $orientation }]]]
-dict set orientations bank0 R0
-dict set orientations bank1 R0
+# exponent banks side by side at R0, pins down, or stacked at R270, pin edges west (the level's setting)
+set bank_orientation [dict get {row R0 stack R270} $bank_arrangement]
+dict set orientations bank0 $bank_orientation
+dict set orientations bank1 $bank_orientation
+# the SRAMs' pins lie on their south edge at R0; R90 turns that edge east, R270 west
+proc pin_edge {orientation} {
+    if {[dict exists {R0 down MX up R180 up MY down R90 east R270 west} $orientation]} {
+        return [dict get {R0 down MX up R180 up MY down R90 east R270 west} $orientation]
+    }
+    return "on a turned and mirrored edge"
+}
 set previous_top 0
 foreach role [concat [dict keys $orientations]] {
     if {![dict exists $macros $role]} continue
     set inst [dict get $macros $role]
     set box [$inst getBBox]
-    expect {[$inst getOrient] eq [dict get $orientations $role]} "macro $role: orientation [$inst getOrient], pins [expr {[$inst getOrient] eq {MX} ? {up} : {down}}]"
+    expect {[$inst getOrient] eq [dict get $orientations $role]} "macro $role: orientation [$inst getOrient], pins [pin_edge [$inst getOrient]]"
     expect {![overlaps [box $box] $keepout]} "macro $role: outside the keep-out"
     expect {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} "macro $role: fixed"
-    if {$role in {child0 child1 child2 local uplink bank1}} {
+    if {$role in {child0 child1 child2 local uplink} || ($role eq "bank1" && $bank_arrangement eq "row")} {
         expect {[$box xMax] == [$core xMax]} "macro $role: flush with the east core edge"
     }
     if {$role in {child0 child1 child2 local uplink}} {
@@ -150,6 +159,12 @@ foreach role [concat [dict keys $orientations]] {
 }
 if {[dict exists $macros bank0] && [dict exists $macros uplink]} {
     expect {[[[dict get $macros bank0] getBBox] yMin] > [[[dict get $macros uplink] getBBox] yMax]} "macros: exponent banks above the uplink buffer"
+    if {$bank_arrangement eq "stack" && [dict exists $macros bank1]} {
+        set column_west [[[dict get $macros uplink] getBBox] xMin]
+        expect {[[[dict get $macros bank0] getBBox] xMin] == $column_west && [[[dict get $macros bank1] getBBox] xMin] == $column_west} \
+            "macros: exponent banks at the column's west edge, [um $column_west] um"
+        expect {[[[dict get $macros bank1] getBBox] yMin] > [[[dict get $macros bank0] getBBox] yMax]} "macros: bank1 above bank0"
+    }
 }
 
 # SRAM places and orientations against a reference layout (the second stepping against step1)

@@ -19,9 +19,10 @@ frn6-%: frn6-source
 	$(FRN6_MAKE) $*
 
 # continuous integration of frn6: sign-off's function checks, the mutant proofs on its sources, then
-# the flow through placement, the floorplan and scan targets, equivalence of the placed netlist and
-# sign-off's early checks
-FRN6_CI_STEPS := ci-frn6-function proofs-frn6 frn6-place frn6-check-floorplan frn6-equivalence frn6-early
+# the flow through placement, the floorplan and scan targets with their fault cases, equivalence of
+# the placed netlist and sign-off's early checks
+FRN6_CI_STEPS := ci-frn6-function proofs-frn6 frn6-place frn6-check-floorplan frn6-check-floorplan-faults \
+	frn6-equivalence frn6-early
 .PHONY: ci-frn6-function proofs-frn6 signoff-frn6
 
 # the mutant proofs and their planted faults on frn6's sources

@@ -11,8 +11,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # trees for clk and apb_pclk
+set tree_cells [expr {[llength $clock_tree_cells] ? [list -buf_list $clock_tree_cells] : {}}]
 clock_tree_synthesis -sink_clustering_size $clock_leaf_size -max_skew $clock_max_skew \
-    -max_sink_slew $clock_max_sink_slew
+    -max_sink_slew $clock_max_sink_slew {*}$tree_cells
 report_cts -out_file $build/cts.rpt
 
 # One buffer beside each clock pin, inside the core, kept through repair. It is common to every

@@ -96,6 +96,8 @@ set max_fanout 8
 # registers that the ECOs are expected to touch: accumulator sums, merge control, APB registers
 set eco_leaf_registers {{^u_band\W+\d+\W+u_acc\.sum\W} {^u_merge\.} {^u_regs\.}}
 set clock_max_skew 0.15
+# cells that the tree builder may use; empty lets it pick them from the libraries
+set clock_tree_cells {}
 # Each clock port drives one buffer beside its pin, so that the wire from the pin to the tree's root
 # is driven inside the block: a timing model sees a clock pin only as a lumped capacitance, and
 # about 600 um of unbuffered wire from clk to the root left the slow model's clock 12 ps late.

@@ -357,8 +357,10 @@ is still to come, the row names the run and check that will give it.
        Six lanes add that register and no logic level to the one-cycle
        loop.
      - route_frn6_02: setup +1.380 ns after placement with ideal clocks,
-       +1.274 ns at the end at the slow corner (flow's figures); ``frn6``'s
-       sign-off run, check slack
+       +1.274 ns at the end at the slow corner (flow's figures);
+       route_frn6_03: +1.382 ns after placement, +1.375 ns at sign-off,
+       where the worst path is bank0's read into its capture register;
+       ``frn6``'s sign-off run, check slack
    * - SL2
      - The aligned bits grow from 1,024 to 1,536 a cycle and the cell area
        by a quarter, while the SRAM column and its channels keep their
@@ -371,26 +373,30 @@ is still to come, the row names the run and check that will give it.
        routing has no overflow, so the heights stand (plan, Six-lane
        derivative, Floorplan).
      - channel table of the first placement (``make frn6-images``);
-       route_frn6_02 with 0 routing violations; ``frn6``'s sign-off run,
-       checks routing and drc
+       route_frn6_02 and route_frn6_03 with 0 routing violations (the
+       turned banks of route_frn6_03 leave the channels at most 0.31
+       full); ``frn6``'s sign-off run, checks routing and drc
    * - SL3
      - Six lanes put 842 pins on the west edge. On one layer they would
        stand 2.55 um apart, against about 3.5 um for the base's 580.
      - medium
-     - The west pins alternate between Metal3 and Metal5 in their
-       component bands, so pins on one layer are 5.04 um apart, but for
-       one pair of Metal3 pins 2.52 um apart where the odd-sized lane
-       control band meets the z band.
+     - The west pins alternate between Metal3 and Metal5 along the whole
+       edge, in their component bands, so pins on one layer are at least
+       5.04 um apart (route_frn6_02 restarted the alternation in each
+       band and left one Metal3 pair 2.52 um apart).
      - ``make frn6-check-floorplan`` (pin sides, signal pins no higher
        than Metal5, west pins on each layer at least four tracks apart);
-       route_frn6_02 with 0 routing violations; ``frn6``'s
-       sign-off run, checks routing, drc and lvs
+       route_frn6_03 with 0 routing violations and 421 pins on each
+       layer at least 5.04 um apart; ``frn6``'s sign-off run, checks
+       routing, drc and lvs
    * - SL4
      - Six lanes draw about a third more power through a grid of the same
        straps and pitch.
      - low
      - None needed in the plan. ``step1`` drops 0.047% (0.56 mV) against
        the 3% limit, and a third more current moves that to about 0.06%.
+       route_frn6_03 drops 0.051% (0.61 mV) on VDD, with the turned
+       banks fed by via stacks from TopMetal1 (route_frn6_02: 0.036%).
      - ``frn6``'s sign-off run, checks power and ir; ``make
        frn6-signoff-scripts``, current density
    * - SL5
@@ -415,8 +421,9 @@ is still to come, the row names the run and check that will give it.
        survivor, already proved invisible). Gate-level runs need a netlist
        and were not made then.
      - sign-off run frn6.function (lock, design, bench, coverage and
-       mutants pass); gatesim of route_frn6_01 and route_frn6_02, 20 runs
-       each on the synthesized and final netlists, all passed, so no bench
+       mutants pass); gatesim of route_frn6_01, route_frn6_02 and
+       route_frn6_03, 20 runs each on the synthesized and final netlists,
+       all passed, so no bench
        fault was found at six lanes
    * - DV2
      - route_04's worst setup path is the read of exponent bank 1 into its
@@ -428,12 +435,16 @@ is still to come, the row names the run and check that will give it.
      - serious
      - The banks are placed and turned so that their pin edges face the
        logic they feed, and the capture flip-flops stay at the pins. In
-       ``frn6`` the pins face down into the bank channel, which opens west
-       onto the lane control and the merge, and the capture words span at
-       most 807 um, against 1,091 um in route_04.
-     - ``frn6``'s placement (capture spans, plan, Six-lane derivative,
-       Floorplan); route_frn6_02's sign-off: worst capacitance 54% of a
-       limit (an SRAM output), setup +1.341 ns
+       ``frn6`` the banks are turned R270 and stacked at the SRAM column's
+       west edge, pins west onto the lane control and the merge. The
+       capture flip-flops stand 4 to 5 um from the pin edge, and the
+       capture words span at most 480 and 630 um, against 793 and
+       644 um with the base's arrangement (route_frn6_02) and 748 and
+       1,070 um in route_04.
+     - scripts/bank_wires.tcl on route_frn6_03 (run record
+       route_frn6_03, Exponent banks); its sign-off: SRAM outputs at most
+       16 um long, worst capacitance 61% of a limit (an SRAM output),
+       setup +1.375 ns on bank0's read into its capture register
    * - DV3
      - The base's flow read fast-corner hold 13 ps better than sign-off
        (+0.121 against +0.108 ns). An endpoint that the flow repairs to
@@ -447,7 +458,11 @@ is still to come, the row names the run and check that will give it.
      - route_frn6_01: the flow read 49 ps better than sign-off with one
        extraction; route_frn6_02: 23 ps with hold repaired on the fast
        corner's extraction, sign-off hold +0.075 ns, 1,660 hold cells
-       against route_04's 1,786 (run record route_frn6_02, Hold cells)
+       against route_04's 1,786 (run record route_frn6_02, Hold cells);
+       route_frn6_03: the flow 5 ps below sign-off, sign-off hold
+       +0.106 ns, 2,293 hold cells, most of the increase on the lane
+       inputs behind a tree of buffers with 0.46 ns more latency (run
+       record route_frn6_03, Clock tree and hold cells)
    * - DV4
      - Sign-off's size check allows 1.5 times ``cells``, so a ceiling of
        80,000 admits 120,000 cells and reads as a relaxed target.

@@ -346,7 +346,11 @@ reads ``NUM_LANES`` 6 and version 2. The board contract above holds for it
 unchanged, child failure and retries across steps included, and so do the
 clocks, resets, scan mode, supply pins and constraints of ``frn``. It is a
 layout of its own, made from RTL, so its outline, pin positions, SRAM
-places and clock tree differ from those of the two revisions.
+places and clock tree differ from those of the two revisions. Its exponent
+banks are turned R270 and stacked at the west edge of the SRAM column,
+where the base has them side by side at R0. The abstract closes every
+layer that the block uses over the whole die, as the base's does, so this
+changes nothing that the chip routes over.
 
 .. list-table::
    :header-rows: 1
@@ -363,10 +367,9 @@ places and clock tree differ from those of the two revisions.
      - (1186.08, 1651.86) to (1571.04, 2188.62) um, 6.01% of the die, at
        the north-east corner
    * - west pins
-     - 842 on Metal3 and Metal5 in turn within each band, 2.52 um apart
-       (422 on Metal3, 420 on Metal5). Pins on Metal5 stand at least 5.04 um
-       apart, and on Metal3 too but at the one band boundary where the lane
-       control's 31 pins end on Metal3 and the z band starts on it (2.52 um). From south to north they are grouped as x, y, lane
+     - 842 on Metal3 and Metal5 in turn along the whole edge, 2.55 um
+       apart (421 on each layer), so pins on one layer stand at least
+       5.04 um apart. From south to north they are grouped as x, y, lane
        control (with ``clk`` and ``rst_n``), z, potential and retry port.
    * - south pins
      - 102 on Metal4, child links 0 to 2

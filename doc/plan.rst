@@ -687,23 +687,25 @@ it, as in the base.
 Floorplan
 ^^^^^^^^^
 
-The base's arrangement holds. Component bands lie on the west, each with
-all six lanes' fields of one component, their aligners, the carry-save tree
-and the accumulator, so the 1,536 aligned bits of a band never leave it.
-The SRAM column stands on the east, the child link registers along the
-south, and the exponent banks below the keep-out.
+The base's arrangement holds, but for the exponent banks. Component bands
+lie on the west, each with all six lanes' fields of one component, their
+aligners, the carry-save tree and the accumulator, so the 1,536 aligned
+bits of a band never leave it. The SRAM column stands on the east, the
+child link registers along the south, and the exponent banks above the
+column, turned so that their pins face west, south-west of the keep-out.
 
 **West pins.** Six lanes put 842 pins on the west edge, in bands from south
 to north: x, y, the lane control (with ``clk`` and ``rst_n``), z, potential
 and the retry port. On Metal3 alone they would stand 2.55 um apart, about
 a quarter closer than the base's 580 west pins at about 3.5 um. We
 alternate them between the two horizontal signal layers, Metal3 and
-Metal5, so neighbours on one layer are 5.04 um apart and every pin's wire
-has more room to reach its port cell than in the base. The alternation
-starts again in each band, so where the lane control's 31 pins end on
-Metal3 the z band's first pin stands on Metal3 too, 2.52 um away. That
-pair still has six tracks between the pins' centres, and the floorplan
-check holds every layer to four. The south, east and
+Metal5, along the whole edge, so neighbours on one layer are at least
+5.04 um apart (the floorplan's log gives each layer's closest pair, and
+the floorplan check holds every layer to four tracks) and every pin's wire
+has more room to reach its port cell than in the base. Release 2.0's
+first candidate started the alternation again in each band, which left
+one pair of Metal3 pins 2.52 um apart where the lane control's 31 pins
+met the z band. The south, east and
 north edges are as in ``frn``, with Metal3 pins on the east edge and
 Metal4 pins on the south and north edges.
 
@@ -711,8 +713,10 @@ Metal4 pins on the south and north edges.
 flush with the east core edge and unrotated, from south to north C0 (MX),
 C1 (R0), C2 (MX), L (R0) and U (R0), above a 60 um strip for the child link
 registers, with channel A 80 um, B 120 um and C 80 um tall. The banks are
-placed R0 in a row above U with a 60 um channel between, bank1 flush with
-the east edge and bank0 10 um west of it.
+turned R270 and stacked at the column's west edge, bank0 60 um above U and
+bank1 10 um above bank0, so that each bank's pin edge, the south edge of
+the macro at R0, faces west (the base places them R0 in a row above U,
+pins down).
 
 .. list-table::
    :header-rows: 1
@@ -736,48 +740,66 @@ the east edge and bank0 10 um west of it.
      - 848.05, 918.54
      - 1550.88, 1055.51
    * - bank0 ``u_expo.u_bank0``
-     - 707.60, 1118.88
-     - 1124.24, 1310.22
+     - 848.05, 1118.88
+     - 1039.39, 1535.52
    * - bank1 ``u_expo.u_bank1``
-     - 1134.24, 1118.88
-     - 1550.88, 1310.22
+     - 848.05, 1546.02
+     - 1039.39, 1962.66
 
-We took the base's channel heights as a start and let the first placement
-of ``frn6`` judge them. Its channel densities (cell area over row area,
+The base's channel heights were the start, and the first placement of
+``frn6`` judged them. Its channel densities (cell area over row area,
 ``make frn6-images`` prints them) are all below half, and global routing
-found no overflow, so the heights were kept:
+found no overflow, so the heights were kept. The placement with the turned
+banks (run record route_frn6_03) moved the merge's and the banks' readers
+out of the channels towards the banks' west edge:
 
 .. list-table::
    :header-rows: 1
 
    * - channel
      - height (um)
-     - density
+     - density, place_frn6_01
+     - density, route_frn6_03
    * - south strip
      - 60
+     - 0.02
      - 0.02
    * - A (C0 and C1)
      - 80
      - 0.25
+     - 0.25
    * - B (C2 and L, merge, pid FIFO)
      - 120
      - 0.38
+     - 0.29
    * - C (U)
      - 80
      - 0.24
+     - 0.31
    * - bank channel
      - 60
      - 0.46
+     - 0.18
 
 **Exponent banks.** The capture flip-flops of a bank's DOUT must stay at its
 pins, because a long wire after them is only a wire between two registers,
 while the same wire before them would hang on the SRAM output (limit
-64 fF) inside the read cycle (design review, DV2). The banks' pins face
-down into the bank channel, and that channel opens west onto the lane
-control and the merge, which read the banks. The capture flip-flops are
-placed in the channel at the pins (``u_expo.g_capture[0].word[0]`` sits
-15 um below bank0's pin edge). From there the capture words span at most
-807 um (half perimeter) in ``frn6``, against 1,091 um in route_04.
+64 fF) inside the read cycle (design review, DV2). The lane control and
+the merge read the banks, and they lie west of the column (the host port,
+which reads them too, has its pins on the east edge beside bank0).
+So the banks are turned R270 and stacked at the column's west edge, pin
+edges west, and the capture flip-flops stand at the pins, 4 to 5 um from
+the edge. scripts/bank_wires.tcl measures this on a placed or routed DEF:
+in route_frn6_03 the capture words span at most 480 um from bank0 and
+630 um from bank1 (half perimeter; means 278 and 345 um), against 793 and
+644 um (means 519 and 512 um) with the base's banks in route_frn6_02, and
+748 and 1,070 um in route_04. Turned, the banks' Metal4 supply pins run
+east-west, along Metal5, so the Metal5 straps of the other SRAMs would run
+beside them: the banks get no Metal5 straps, and TopMetal1's straps cross
+their pins and join them by via stacks (72 on VDD and 108 on VSS a bank,
+where the base's banks reach TopMetal1 through 45 and 50 to 60 vias from
+their Metal5 straps). Rows stop 4 um short of their top and bottom edges,
+where the turned banks' N-well now lies.
 
 **Scan.** Eight chains are stitched by location as in the base: seven of
 1,100 flip-flops and one of 1,095, with one lockup latch.
@@ -825,6 +847,12 @@ the base still rebuilds ``step1``.
      - ``frn``'s
      - ``frn6``'s, west pins on Metal3 and Metal5
      - sections Outline and Floorplan above
+   * - exponent banks, rows
+     - R0 in a row above U, pins down; rows 2 um from a macro's top and
+       bottom edges
+     - R270, stacked at the column's west edge, pins west, no Metal5
+       straps; rows 4 um from every macro edge
+     - section Floorplan above
 
 The SRAM inputs get their larger margin as extra hold uncertainty on the
 SRAMs' clock pins, set in the flow alone. The committed constraints keep
@@ -832,27 +860,36 @@ the specification's 50 ps. The clock tree is built as for ``frn``: leaves of
 at most six sinks, a buffer beside each clock pin, a maximum skew of
 0.15 ns and a sink slew of 0.2 ns at the slow corner.
 
-Two layouts were run through the whole flow. route_frn6_01 used the base's
+Three layouts were run through the whole flow. route_frn6_01 used the base's
 flow settings, with 0.1 ns of hold margin on every endpoint, and ended with
-setup at +1.348 ns. route_frn6_02 used the settings above:
+setup at +1.348 ns. route_frn6_02 used the settings above but the base's
+exponent banks and a west-pin alternation that restarted in each band;
+route_frn6_03 is the floorplan above:
 
 .. list-table::
    :header-rows: 1
 
    * - figure (flow's own)
      - route_frn6_02
+     - route_frn6_03
    * - flow to GDS
      - 81 s on 8 threads
+     - 62 s from the placed design, on 8 threads
    * - setup WNS after placement (ideal clocks)
      - +1.380 ns
+     - +1.382 ns
    * - setup WNS at the end, slow corner
      - +1.274 ns
+     - +1.379 ns
    * - hold WNS at the end, fast corner (flow's extraction)
      - +0.098 ns
+     - +0.101 ns
    * - routing violations, antenna violations
+     - 0, 0
      - 0, 0
    * - hold cells
      - 1,660 (route_04: 1,786)
+     - 2,293 (run record route_frn6_03, Clock tree and hold cells)
 
 These are the flow's figures. Sign-off's figures for ``frn6`` come from its
 own sign-off run.

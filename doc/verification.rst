@@ -306,8 +306,11 @@ does.
 
 The same proofs run on the second stepping's merge, with its new ports and
 registers (``make proofs REVISION=step2``, from eco/formal.patch applied to
-the step2 copy), and CI runs them with their faults. ECO B's mask and drain
-in the child FIFOs lie outside both proofs.
+the step2 copy), and CI runs them with their faults. They run again on
+``frn6``'s copy of the sources, the same patches with six lanes (``make
+proofs-frn6``, in CI with its faults): the miters of the merge are the
+same module, and the reader check flattens the six-lane block. ECO B's
+mask and drain in the child FIFOs lie outside both proofs.
 
 ``make proofs-faults`` shows the same proofs catching the merge's ``flit``
 and ``pid_count`` without their resets, and the reader check catching a
@@ -838,9 +841,9 @@ Sign-off run frn6.function made these checks, and all of them passed:
 The survivor is the one that the second stepping keeps, and it is
 invisible at the ports for the same reason (see `Not covered`_).
 ``frn_merge`` has no lane parameter and frn6/lanes.patch touches only the
-top, so ``frn6``'s merge is the second stepping's and the proofs of ``make
-proofs REVISION=step2`` carry over. They were not run on ``frn6``'s own
-copy.
+top, so ``frn6``'s merge is the second stepping's. The proofs run on
+``frn6``'s own copy too (``make proofs-frn6``, in CI, with their planted
+faults), and the reader check there flattens the six-lane block.
 
 Layout and netlists
 ^^^^^^^^^^^^^^^^^^^
@@ -859,17 +862,19 @@ settings, and passed every check but the record, which had no row yet.
 route_frn6_02, made with the derivative's own settings (plan, Six-lane
 derivative, Flow settings), was rebuilt by ``make signoff RECORD=1`` in a
 clean clone and gave ``SIGNOFF PASS`` with 30 checks, then 31 in its release
-run. In that run gatesim passed its 20 runs (the ten bench runs on the
+run. route_frn6_03, the same with the exponent banks turned to face their
+readers, did the same in a clean clone of commit a632f8e, release 2.0; the
+figures below are of that run. In it gatesim passed its 20 runs (the ten bench runs on the
 synthesized and the final netlist, from random starts and from all ones),
 and the eight planted faults were each caught: the own scripts' six, a
 Metal3 plate over one density window, and an uplink register whose clock
 pin stands behind four delay cells, which sign-off's clocks check read as
-2.340 ns of port skew against 0.5. The own scripts all passed on that
+2.237 ns of port skew against 0.5 (route_frn6_02: 2.340 ns). The own scripts all passed on that
 layout: every chain of 1,100 (one of 1,095) shifted its pattern out, no
-control output was unknown after reset, the worst current density was 0.199
+control output was unknown after reset, the worst current density was 0.214
 of a limit, no density window was over its maximum, and the floorplan and
-keep-out targets held. The hand-off views matched the layout within +3.4 ps
-at every corner.
+keep-out targets held. The hand-off views matched the layout within +2.3 ps
+at every corner (route_frn6_02: +3.4 ps).
 
 CI
 ^^
@@ -885,7 +890,10 @@ CI
   frn6-equivalence``);
 * ``signoff run --early`` on the placed DEF (``make frn6-early``);
 * the floorplan and scan targets check on the placed design (``make
-  frn6-check-floorplan``).
+  frn6-check-floorplan``), and its fault cases (``make
+  frn6-check-floorplan-faults``);
+* the mutant proofs and their planted faults on ``frn6``'s sources (``make
+  proofs-frn6``).
 
 CI aims at 20 minutes with both levels. In a clean clone with an empty
 HOME, ``bash .ci/run`` passed its 14 steps in 14 minutes (commit a77ae0e),

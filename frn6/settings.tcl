@@ -10,7 +10,7 @@ set die_height 2188.62
 
 # exponent banks
 # Stacked at the column's west edge and turned R270, so that their pin edges face west onto the lane
-# control, the merge and the host port, which read them. Turned, the banks' N-well reaches their top
+# control and the merge, which read them. Turned, the banks' N-well reaches their top
 # and bottom edges, so rows stop 4 um short there too, as they do beside every macro's sides.
 set bank_arrangement stack
 set row_halo_y 4.0

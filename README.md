@@ -20,58 +20,65 @@ the sum through a child mask in `CTRL[7:5]`. Both run four force lanes
 the second stepping's function with `NUM_LANES` = 6, laid out from RTL on an
 outline of its own.
 
-![layout of the routed frn6, SRAM column on the east, keep-out at the north-east corner](runs/route_frn6_02_small.png)
+![layout of the routed frn6, SRAM column on the east, exponent banks turned above it, keep-out at the north-east corner](runs/route_frn6_03_small.png)
 
-**Status.** Release 2.0 is commit a77ae0e; releases 1.2, 1.1 and 1.0 were
-commits 31cc954, 8cfa613 and 910e757. The commits after a77ae0e add run
-records, documents and one check of the floorplan script (west pin
-pitch), and change no source, setting or script of the flow. In a clean
-clone of a77ae0e with an empty build folder, `make signoff RECORD=1`
-rebuilt `step1` (the same `final.def` as route_04, byte for byte),
-`step2` on it and `frn6` (the same `final.def` as run route_frn6_02), and
-ran the three sign-off runs side by side with `--record`: `frn` (30 checks),
-`frn_eco` (31) and `frn6` (30, with its eight planted faults) each gave
-`SIGNOFF PASS`, and every own script and the views' check passed on the
-three layouts. The release runs (`make signoff-release`) then gave
-`SIGNOFF PASS` on all three (`frn` 31 checks, `frn_eco` 32, `frn6` 31,
-record check included). Every figure in the
-`frn6` column below comes from that run (route_frn6_02). The `step1` and
-`step2` columns name runs route_04 and eco_05 of release 1.2: release 2.0
-rebuilt both layouts byte for byte, and its sign-off gave the same figures. The open list (`tb/pending`) holds
-one row, the clock arrival target of `step2`, which three attempts have not
-met, so **the design is not signed off** against that target; every check
-that the `signoff` command makes passes on all three layouts.
+**Status.** Release 2.0 is commit a632f8e; releases 1.2, 1.1 and 1.0 were
+commits 31cc954, 8cfa613 and 910e757. An earlier candidate of release 2.0,
+commit a77ae0e, signed off `frn6` as run route_frn6_02 with the base's
+exponent banks; a632f8e turns them to face their readers (run record
+route_frn6_03) and adds the mutant proofs on `frn6`'s sources. The commits
+after a632f8e add run records, documents, the floorplan check's fault cases
+to `frn6`'s CI, a corrected comment in `frn6`'s settings, and a flow
+setting for the clock tree's cells with a trial of it; that setting is
+empty for every released layout, and with it `step1` and `frn6` rebuild
+route_04 and route_frn6_03 byte for byte.
+In a clean clone of a632f8e with an empty build folder, `make signoff
+RECORD=1` rebuilt `step1` (the same `final.def` as route_04, byte for
+byte), `step2` on it (the same as eco_05) and `frn6` (route_frn6_03), and
+ran the three sign-off runs side by side with `--record`: `frn` (30
+checks), `frn_eco` (31) and `frn6` (30, with its eight planted faults)
+each gave `SIGNOFF PASS`, and every own script and the views' check passed
+on the three layouts. The release runs (`make signoff-release`) then gave `SIGNOFF PASS` on all
+three (`frn` 31 checks, `frn_eco` 32, `frn6` 31, record check included).
+Every figure in the `frn6` column below
+comes from that run (route_frn6_03). The `step1` and `step2` columns name
+runs route_04 and eco_05 of release 1.2: release 2.0 rebuilt both layouts
+byte for byte, and its sign-off gave the same figures. The open list
+(`tb/pending`) holds one row, the clock arrival target of `step2`, which
+three attempts have not met, so **the design is not signed off** against
+that target; every check that the `signoff` command makes passes on all
+three layouts.
 
 ## Targets and results
 
-| target | specification | `step1` (route_04) | `step2` (eco_05) | `frn6` (route_frn6_02) |
+| target | specification | `step1` (route_04) | `step2` (eco_05) | `frn6` (route_frn6_03) |
 |---|---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow 1.08 V 125 C | setup +1.396 ns, TNS 0 | setup +1.018 ns, TNS 0 | setup +1.341 ns, TNS 0 (typical +2.673, fast +3.352) |
-| hold | 50 ps uncertainty, all corners, both modes | +0.107 ns worst (fast) | +0.108 ns worst (fast) | +0.075 ns worst (fast; slow +0.212, typical +0.133), both modes |
+| core clock | 115 MHz (8.695 ns), slow 1.08 V 125 C | setup +1.396 ns, TNS 0 | setup +1.018 ns, TNS 0 | setup +1.375 ns, TNS 0 (typical +2.880, fast +3.457) |
+| hold | 50 ps uncertainty, all corners, both modes | +0.107 ns worst (fast) | +0.108 ns worst (fast) | +0.106 ns worst (fast; slow +0.321, typical +0.183), both modes |
 | APB clock | 50 MHz, asynchronous | met; crossings bounded at 8.695 ns both ways | met | met |
-| scan shift | 25 MHz, 8 chains | setup +18.1 ns; 7 chains of 904 and 1 of 903, all shifted | chain 5 holds 906, all shifted | setup +17.6 ns; 7 chains of 1,100 and 1 of 1,095, 1 lockup latch, all shifted |
+| scan shift | 25 MHz, 8 chains | setup +18.1 ns; 7 chains of 904 and 1 of 903, all shifted | chain 5 holds 906, all shifted | setup +18.3 ns; 7 chains of 1,100 and 1 of 1,095, 1 lockup latch, all shifted |
 | throughput | six interactions per cycle, 690 M/s, at six lanes; four to six lanes accepted | 460 M/s at four lanes (lane rate 1.0): four lanes come nearest the 32,000-cell plan (synth_01) | 460 M/s | 690.05 M/s at six lanes (lane rate 1.0) |
 | reduction | one particle every 8 cycles | 8.0 cycles per particle | 8.0 | 8.0 |
 | merge latency | at most 11 cycles | 8 cycles | 8 cycles | 8 cycles |
-| size | about 32,000 cells; at most 64,000 (`frn6`: about 40,000, at most 80,000) | 32,277 synthesized (30,765 logic cells), 41,428 placed | 32,325 synthesized, 42,240 placed | 41,330 synthesized (39,415 logic cells, 8,795 flip-flops, 161 clock gates), 52,159 placed; cell area 960,505 um2, 48.8% of the core |
+| size | about 32,000 cells; at most 64,000 (`frn6`: about 40,000, at most 80,000) | 32,277 synthesized (30,765 logic cells), 41,428 placed | 32,325 synthesized, 42,240 placed | 41,330 synthesized (39,415 logic cells, 8,795 flip-flops, 161 clock gates), 52,515 placed; cell area 973,533 um2, 49.2% of the core |
 | outline | aspect 1.4, 46% start; die area fixed at freeze | die 1480.80 x 2063.88 um, 3,056,194 um2; core 1440.48 x 2018.52 um, 46.0% | same outline | die 1571.04 x 2188.62 um, 3,438,410 um2; core 1530.72 x 2143.26 um, 46.0% |
 | keep-out | about 6% at the north-east corner, nothing below TopMetal1 | 362.88 x 506.52 um, 6.01%; no row within 1.92 um | unchanged | 384.96 x 536.76 um, 6.01% |
-| west pins | on the west edge | 580 on Metal3, 3.36 um apart | unchanged | 842 on Metal3 and Metal5 in turn, 5.04 um apart on each layer (one Metal3 pair 2.52 um apart at a band boundary) |
-| port-register skew | sign-off's 0.5 ns (`clk`), 0.6 ns (`apb_pclk`), 1.2 ns (shift) | 0.138 ns worst (func and shift, slow) | 0.140 ns worst | 0.131 ns (`clk`), 0.012 ns (`apb_pclk`), 0.167 ns in shift |
-| clock tree | IHP fanout limit 8 | a buffer at each clock pin, then 1,743 buffers on 1,355 leaves of at most 6 sinks; latency 1.83 ns, skew 0.25 ns | tree and its wires unchanged, 2 sinks added on branches of 7.8 and 12.0 um | built as `step1`'s; latency 1.486 ns (slow), 0.941 (typical), 0.634 (fast); skew 0.266 ns; clock-pin slew at typical 56.6 ps of 150 |
-| electrical | Liberty's slew, capacitance and fanout limits | worst capacitance 276.5 of 300 fF | no cell pin within 27.6 fF of its capacitance limit (worst pin an SRAM output, 36.4 of 64 fF); nets that the ECOs created, rerouted or coupled anew at most 81.5% of capacitance and 83.2% of slew limits | worst capacitance 54% of its limit (an SRAM output, 34.3 of 64 fF), worst slew 75% (an SRAM address, 0.449 of 0.595 ns), fanout at most 8 |
-| static IR drop | 3% per rail | 0.047% (0.56 mV), feed points at 150 um | 0.046% (0.56 mV) | 0.036% VDD (0.43 mV), 0.029% VSS |
-| current density | within the technology LEF | worst 0.256 of a limit (Metal1 rail) | worst 0.258 of a limit | worst 0.199 of a limit (Metal1 rail) |
-| metal density | no window over a maximum | Activ 35.3%, metals at most 31.5% (limits 65%, 75%) | Activ 35.5%, metals at most 31.7% | Activ 34.9%, metals at most 31.2% |
-| power | (not a target) | 34.2 mW at typical on the workload, 7.2 mW by sign-off's clock figure | 34.3 mW | 39.2 mW at typical on the workload, 7.4 mW clock |
-| hold cells | | 1,786 | | 1,660 (run record route_frn6_02) |
-| wire length | | 2.63 m | 2.75 m | 3.16 m |
+| west pins | on the west edge | 580 on Metal3, 3.36 um apart | unchanged | 842 on Metal3 and Metal5 in turn along the edge, at least 5.04 um apart on each layer |
+| port-register skew | sign-off's 0.5 ns (`clk`), 0.6 ns (`apb_pclk`), 1.2 ns (shift) | 0.138 ns worst (func and shift, slow) | 0.140 ns worst | 0.090 ns (`clk`), 0.007 ns (`apb_pclk`), 0.093 ns in shift |
+| clock tree | IHP fanout limit 8 | a buffer at each clock pin, then 1,743 buffers on 1,355 leaves of at most 6 sinks; latency 1.83 ns, skew 0.25 ns | tree and its wires unchanged, 2 sinks added on branches of 7.8 and 12.0 um | built as `step1`'s, this time of buffers alone; latency 1.949 ns (slow), 1.243 (typical), 0.845 (fast); skew 0.163 ns; clock-pin slew at typical 55.2 ps of 150 |
+| electrical | Liberty's slew, capacitance and fanout limits | worst capacitance 276.5 of 300 fF | no cell pin within 27.6 fF of its capacitance limit (worst pin an SRAM output, 36.4 of 64 fF); nets that the ECOs created, rerouted or coupled anew at most 81.5% of capacitance and 83.2% of slew limits | worst capacitance 61% of its limit (an SRAM output, 39.2 of 64 fF), worst slew 61% (an SRAM address, 0.364 of 0.595 ns), fanout at most 8 |
+| static IR drop | 3% per rail | 0.047% (0.56 mV), feed points at 150 um | 0.046% (0.56 mV) | 0.051% VDD (0.61 mV), 0.035% VSS |
+| current density | within the technology LEF | worst 0.256 of a limit (Metal1 rail) | worst 0.258 of a limit | worst 0.214 of a limit (Metal1 rail) |
+| metal density | no window over a maximum | Activ 35.3%, metals at most 31.5% (limits 65%, 75%) | Activ 35.5%, metals at most 31.7% | Activ 33.0%, metals at most 28.7% |
+| power | (not a target) | 34.2 mW at typical on the workload, 7.2 mW by sign-off's clock figure | 34.3 mW | 40.7 mW at typical on the workload, 8.8 mW clock |
+| hold cells | | 1,786 | | 2,293 (run record route_frn6_03; route_frn6_02: 1,660) |
+| wire length | | 2.63 m | 2.75 m | 2.98 m |
 | DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
 | ECO budget | at most 400 existing instances moved or resized per ECO | | ECO A 0, ECO B 0 | |
 | clock wires of `step2` | the clock tree kept as built | | 1,913 of 1,915 clock nets as in `step1`, 2 leaves with a branch added; at the leaves at most 1.7 ps beyond the new load, elsewhere at most -9.0 ps (0.47%, slow); the target stands in `tb/pending` | |
-| hand-off views | the plan's bound of 10 ps on an optimistic model figure | at most +2.2 ps (slow), +1.9 (typical), +1.4 (fast) | +2.2, +1.9, +1.4 ps | at most +3.4 ps (slow), +3.0 (typical), +1.3 (fast) |
+| hand-off views | the plan's bound of 10 ps on an optimistic model figure | at most +2.2 ps (slow), +1.9 (typical), +1.4 (fast) | +2.2, +1.9, +1.4 ps | at most +2.3 ps (slow), +2.0 (typical), +1.3 (fast) |
 | coverage | 90% lines and branches | 99.75% lines, 98.63% branches | 99.75%, 98.63% | 99.75%, 98.63% |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; both survivors proved invisible at the ports | 30 of 30, 19 of 20; the survivor proved invisible too | 30 of 30, 19 of 20; the survivor is `step2`'s (`u_merge.taken` never reset), whose proof was made on `step2`'s sources and not repeated on `frn6`'s |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; both survivors proved invisible at the ports | 30 of 30, 19 of 20; the survivor proved invisible too | 30 of 30, 19 of 20; the survivor is `step2`'s (`u_merge.taken` never reset), proved invisible on `frn6`'s sources too |
 
 ## What is closed and what is open
 
@@ -92,8 +99,9 @@ against the layout, which passes at every corner and is seen to fail on
 four damaged views. For `frn6`: its sources made by make from the
 second stepping's patches and one line of its own (the `NUM_LANES`
 default); the locked bench at six lanes in every check that sign-off makes,
-gate level included; its outline, west pins on two layers, SRAM column and
-exponent banks; its flow settings (the LEF's cut resistances, hold margins
+gate level included; the mutant proofs on its sources; its outline, west
+pins on two layers, SRAM column and exponent banks turned so that their
+pin edges face their readers; its flow settings (the LEF's cut resistances, hold margins
 of 0.05 ns and 0.1 ns at the SRAM inputs, routed hold repair on the fast
 corner's extraction); CI beside the base's; its own scripts registered with
 its sign-off as planted faults, with new faults for metal density and
@@ -138,8 +146,8 @@ Open, and weaknesses found on the way:
   LEF's values too.
 - `step1` keeps the net of `u_expo.g_capture[0].word[22]` at 276.5 of
   300 fF, where a flip-flop in `u_expo` drives 1,500 to 1,700 um round the
-  exponent banks. On `frn6` no net stands above 54% of its capacitance
-  limit or 75% of its slew limit at sign-off. The
+  exponent banks. On `frn6` no net stands above 61% of its capacitance
+  limit or 61% of its slew limit at sign-off. The
   ECO stages hold every net that they create or reroute, and every other
   net whose extracted capacitance they move by more than 1.5 fF, to 85% of
   its capacitance and 90% of its slew limit (eco_05: 2,332 and 589 nets in
@@ -162,35 +170,29 @@ Open, and weaknesses found on the way:
   hold at the fast corner reads 13 ps better than sign-off's on `step1`; the
   hold margin covers it. On `frn6` the same extraction read 49 ps better
   (route_frn6_01); with hold repaired on the fast corner's extraction the
-  gap is 23 ps (route_frn6_02), inside its 0.05 ns margin.
-- `frn6` carries 1,660 hold cells, 994 of them on port inputs, 923 on the
-  six lanes' data inputs into their aligners. Their input delay of 0 ns
-  counts from the mean clock arrival and the aligners' leaves arrive 0.04
-  to 0.08 ns after it, so about 840 of those cells only buy the flow's
-  0.05 ns margin at endpoints that meet sign-off's hold without them (run
-  record route_frn6_02). A margin that leaves port inputs out, or a tree
-  that brings those leaves nearer the mean, is untried.
-- `frn6`'s west pins alternate between Metal3 and Metal5 within each band,
-  and the alternation starts again in each band. The lane control band has
-  31 pins, so at its top two Metal3 pins stand 2.52 um apart (six tracks)
-  where every other pair on a layer stands 5.04 um apart. The layout is
-  clean, and the floorplan check's four-track rule, added after release 2.0
-  and run on its layout by hand, passes. The floorplan log's pitch line
-  gives the mean (2.55 and 5.09 um), not these figures.
-- `frn6`'s exponent banks keep the base's place and orientation above the
-  uplink buffer, pins down into a channel that opens west onto the lane
-  control and the merge, with the capture flip-flops at the pins. No
-  rotated bank was tried, since the SRAMs' supply pins run upright on
-  Metal4 and the grid's Metal5 straps would then run beside them. The
-  capture words span at most 807 um (1,091 in route_04), and sign-off's
-  worst capacitance on `frn6` is 54% of a limit, at an SRAM output.
+  gap is 23 ps (route_frn6_02), inside its 0.05 ns margin, and in
+  route_frn6_03 the flow reads 5 ps below sign-off.
+- `frn6` carries 2,293 hold cells (route_frn6_02: 1,660; route_04:
+  1,786). The tree builder, with the same settings, built route_frn6_03's
+  clock tree of buffers alone where route_frn6_02's was mostly inverters:
+  skew fell from 0.266 to 0.163 ns, but latency rose from 1.49 to 1.95 ns
+  at the slow corner and clock power from 7.4 to 8.8 mW. 1,311 hold cells
+  sit on the six lanes' data inputs into their aligners, whose input delay
+  of 0 ns counts from the mean clock arrival while the aligners' leaves
+  arrive 0.07 to 0.09 ns after it; without their cells 13 of the 530
+  port-input endpoints would miss hold at sign-off and 354 would meet it by
+  under 0.05 ns, so most of the cells buy only the flow's 0.05 ns margin
+  (run record route_frn6_03). A tree of inverters, or a margin that leaves
+  port inputs out, is untried.
+- `frn6`'s turned exponent banks leave the area east of them, below the
+  keep-out, about a tenth full (1,261 cells, mostly of the merge, next to
+  the uplink buffer). VDD's drop rose from 0.036% to 0.051% with the
+  banks fed by via stacks from TopMetal1 in place of Metal5 straps; both
+  lie far below the 3% limit.
 - `make signoff` runs the three sign-off runs side by side. In the release
   run that took about 42 GB of the machine's 47 at its peak, during the
   mutant and DRC phases; a smaller machine should run them one at a time
   (`make signoff-step1`, `signoff-step2`, `signoff-frn6`).
-- The mutant proofs were made on `step2`'s sources. `frn6`'s one survivor is
-  the same register (`u_merge.taken`), in a module without a lane
-  parameter, but the proof was not repeated on `frn6`'s copy.
 - The protocol models now drain a masked child's FIFO one flit a cycle as
   the RTL does, and the step2 bench holds the drain cases. The models leave
   out the third child, changes of `CHILD_EN`, a child that sends without
@@ -242,9 +244,10 @@ that they are installed.
 - The second stepping on an existing `step1` layout: `make step2`
 - Hand-off views and their check: `make views check-views REVISION=step1` (or `step2`)
 - The own scripts on a layout: `make signoff-scripts REVISION=step1` (or `step2`), and their planted faults: `make signoff-script-faults`
-- Proofs that the surviving mutants are invisible at the ports: `make proofs`
+- Proofs that the surviving mutants are invisible at the ports: `make proofs` (`make proofs-step2` and `make proofs-frn6` on the two other levels' sources, with their planted faults)
 - The bench on tops of five and six lanes (outside CI): `make bench-lanes`
-- Hold cells of a routed base by stage, endpoint and clock skew: `make hold-cells`
+- Hold cells of a routed base by stage, endpoint and clock skew: `make hold-cells` (of `frn6`: `make frn6-hold-cells HOLD_SIGNOFF=build/signoff/frn6`)
+- Wires at the exponent banks of a layout: `BANK_DEF=DEF openroad -exit scripts/bank_wires.tcl`
 - Protocol models: `make model` (Debian package `rumur`, installed by hand; not in CI)
 
 `build/` holds every result and is never committed; one command rebuilds it

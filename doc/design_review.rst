@@ -487,4 +487,6 @@ is still to come, the row names the run and check that will give it.
        ``signoff run --early`` on the placed DEF, and the floorplan and
        scan targets check.
      - ``bash .ci/run`` in a clean clone of commit a77ae0e: 14 steps, the
-       base's and ``frn6``'s, passed in 14 minutes
+       base's and ``frn6``'s, passed in 14 minutes; at commit 3a8a82b, 16
+       steps with ``frn6``'s mutant proofs and floorplan fault cases, in 15
+       minutes

@@ -897,4 +897,5 @@ CI
 
 CI aims at 20 minutes with both levels. In a clean clone with an empty
 HOME, ``bash .ci/run`` passed its 14 steps in 14 minutes (commit a77ae0e),
-while three sign-off runs shared the machine.
+while three sign-off runs shared the machine, and its 16 steps in 15
+minutes (commit 3a8a82b), beside one sign-off run.

@@ -395,8 +395,9 @@ is still to come, the row names the run and check that will give it.
      - low
      - None needed in the plan. ``step1`` drops 0.047% (0.56 mV) against
        the 3% limit, and a third more current moves that to about 0.06%.
-       route_frn6_03 drops 0.051% (0.61 mV) on VDD, with the turned
-       banks fed by via stacks from TopMetal1 (route_frn6_02: 0.036%).
+       route_frn6_03 drops 0.051% (0.61 mV) on VDD, worst at a port
+       input buffer on the west edge, with the turned banks fed by via
+       stacks from TopMetal1 (route_frn6_02: 0.036%).
      - ``frn6``'s sign-off run, checks power and ir; ``make
        frn6-signoff-scripts``, current density
    * - SL5

@@ -182,13 +182,17 @@ Open, and weaknesses found on the way:
   arrive 0.07 to 0.09 ns after it; without their cells 13 of the 530
   port-input endpoints would miss hold at sign-off and 354 would meet it by
   under 0.05 ns, so most of the cells buy only the flow's 0.05 ns margin
-  (run record route_frn6_03). A tree of inverters, or a margin that leaves
-  port inputs out, is untried.
+  (run record route_frn6_03). A trial after the release that names
+  buffers and inverters to the tree builder (frn6/trial_tree_cells.tcl)
+  built a tree of 1.28 to 1.42 ns and left 1,934 hold cells on the flow's
+  figures; it is not part of the release. A margin that leaves port inputs
+  out is untried.
 - `frn6`'s turned exponent banks leave the area east of them, below the
   keep-out, about a tenth full (1,261 cells, mostly of the merge, next to
-  the uplink buffer). VDD's drop rose from 0.036% to 0.051% with the
-  banks fed by via stacks from TopMetal1 in place of Metal5 straps; both
-  lie far below the 3% limit.
+  the uplink buffer). VDD's worst drop rose from 0.036% to 0.051%, now at
+  a port input buffer on the west edge (22, 1697 um), away from the banks,
+  which TopMetal1 feeds by via stacks in place of Metal5 straps; both lie
+  far below the 3% limit.
 - `make signoff` runs the three sign-off runs side by side. In the release
   run that took about 42 GB of the machine's 47 at its peak, during the
   mutant and DRC phases; a smaller machine should run them one at a time

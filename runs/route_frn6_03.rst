@@ -192,5 +192,38 @@ ended with setup +1.352 ns and fast hold +0.103 ns, and with 1,934 hold cells by
 figures script (``make clock-figures``: SRAM inputs 648, scan inputs 4, data inputs 1,259, other
 23), where the same script counts 2,293 (661, 105, 1,488, 39) on route_frn6_03 and 1,660 on
 route_frn6_02. The setting is empty for every released layout, which the base and route_frn6_03
-rebuild byte for byte with it; the trial is the next step for ``frn6``, together with a margin
-that leaves the port inputs out.
+rebuild byte for byte with it.
+
+The trial's layout (``final.def`` sha256 cb01e6df..., the same from the committed trial file and
+from a scratch checkout of commit 02e91a9 whose tree builder was given the same list) then ran
+through ``signoff run signoff/frn6.toml`` in that scratch checkout (5 jobs, beside the release
+runs). Every check passed but ``record``, which compared its wire length (2.965 m) with the row of
+route_frn6_02 (3.156 m) that the checkout's runs/signoff.csv still held, outside the 2 %
+tolerance; against route_frn6_03's row (2.981 m) it lies within it. It is not a release, and its
+figures stand here only against route_frn6_03's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - route_frn6_03
+     - trial
+   * - setup, slow corner; hold, fast corner
+     - +1.375 ns; +0.106 ns
+     - +1.351 ns; +0.069 ns
+   * - clock latency (slow), skew, port-register skew
+     - 1.949 ns, 0.163 ns, 0.093 ns
+     - 1.446 ns, 0.158 ns, 0.101 ns
+   * - power at typical on the workload, clock share
+     - 40.7 mW, 8.8 mW
+     - 39.5 mW, 7.7 mW
+   * - hold cells (``make frn6-hold-cells`` on each run's parasitics)
+     - 2,293; 1,434 on port inputs, 684 at SRAM inputs, 104 at scan inputs
+     - 1,934; 1,233 on port inputs, 660 at SRAM inputs, 4 at scan inputs
+   * - cells placed, utilization; IR drop (VDD)
+     - 52,515, 49.2 %; 0.051 %
+     - 52,234, 48.9 %; 0.037 %
+
+In the trial no port-input endpoint would miss hold without its cells, and 647 of 674 would meet
+it by under 0.05 ns: the port inputs' cells still buy the flow's margin. The tree of buffers and
+inverters is the next step for ``frn6``, with a margin that leaves the port inputs out.

@@ -184,9 +184,10 @@ Open, and weaknesses found on the way:
   under 0.05 ns, so most of the cells buy only the flow's 0.05 ns margin
   (run record route_frn6_03). A trial after the release that names
   buffers and inverters to the tree builder (frn6/trial_tree_cells.tcl)
-  built a tree of 1.28 to 1.42 ns and left 1,934 hold cells on the flow's
-  figures; it is not part of the release. A margin that leaves port inputs
-  out is untried.
+  passed every sign-off check but the record (whose checkout still held
+  route_frn6_02's wire length) with a latency of 1.45 ns, 39.5 mW, hold
+  +0.069 ns and 1,934 hold cells, 1,233 of them on port inputs; it is not
+  part of the release. A margin that leaves port inputs out is untried.
 - `frn6`'s turned exponent banks leave the area east of them, below the
   keep-out, about a tenth full (1,261 cells, mostly of the merge, next to
   the uplink buffer). VDD's worst drop rose from 0.036% to 0.051%, now at

@@ -20,11 +20,18 @@ set row_halo_y 4.0
 # layer's pins stand about 5 um apart.
 set west_pin_layers {Metal3 Metal5}
 
+# clock tree
+# Buffers and inverters, named to the tree builder: left to pick, it kept route_frn6_03's tree to
+# buffers alone (CTS-0934, CTS-0946), for 1.95 ns of latency at the slow corner where a tree of both
+# kinds has about 1.45 ns (run record route_frn6_03, Clock tree and hold cells).
+set clock_tree_cells {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # repair
-# Hold: the flow read the base's fast-corner hold 13 ps better than sign-off did, so every
-# endpoint keeps 0.05 ns in hand; the SRAM inputs keep the 0.1 ns that their extracted wires need.
-# Routed hold is repaired on the fast corner's extraction, with the technology LEF's cut resistances.
-set hold_margin 0.05
+# Hold: routed hold is repaired on the fast corner's extraction, with the technology LEF's cut
+# resistances. On that extraction every endpoint's hold slack lay within 5.7 ps of sign-off's, and
+# within 11.1 ps at the SRAM inputs (make hold-gap on route_frn6_03 and on the tree trial after it,
+# both modes), so every endpoint keeps 0.02 ns in hand and the SRAM inputs the 0.1 ns of the plan.
+set hold_margin 0.02
 set sram_hold_margin 0.1
 set hold_extraction_scale 0.88
 set cut_resistances_from_lef 1

@@ -360,6 +360,7 @@ is still to come, the row names the run and check that will give it.
        +1.274 ns at the end at the slow corner (flow's figures);
        route_frn6_03: +1.382 ns after placement, +1.375 ns at sign-off,
        where the worst path is bank0's read into its capture register;
+       route_frn6_04: +1.349 ns at sign-off on the same read;
        ``frn6``'s sign-off run, check slack
    * - SL2
      - The aligned bits grow from 1,024 to 1,536 a cycle and the cell area
@@ -373,9 +374,10 @@ is still to come, the row names the run and check that will give it.
        routing has no overflow, so the heights stand (plan, Six-lane
        derivative, Floorplan).
      - channel table of the first placement (``make frn6-images``);
-       route_frn6_02 and route_frn6_03 with 0 routing violations (the
-       turned banks of route_frn6_03 leave the channels at most 0.31
-       full); ``frn6``'s sign-off run, checks routing and drc
+       route_frn6_02, route_frn6_03 and route_frn6_04 with 0 routing
+       violations (the turned banks of route_frn6_03, whose placement
+       route_frn6_04 keeps, leave the channels at most 0.31 full);
+       ``frn6``'s sign-off run, checks routing and drc
    * - SL3
      - Six lanes put 842 pins on the west edge. On one layer they would
        stand 2.55 um apart, against about 3.5 um for the base's 580.
@@ -386,8 +388,8 @@ is still to come, the row names the run and check that will give it.
        band and left one Metal3 pair 2.52 um apart).
      - ``make frn6-check-floorplan`` (pin sides, signal pins no higher
        than Metal5, west pins on each layer at least four tracks apart);
-       route_frn6_03 with 0 routing violations and 421 pins on each
-       layer at least 5.04 um apart; ``frn6``'s sign-off run, checks
+       route_frn6_03 and route_frn6_04 with 0 routing violations and
+       421 pins on each layer at least 5.04 um apart; ``frn6``'s sign-off run, checks
        routing, drc and lvs
    * - SL4
      - Six lanes draw about a third more power through a grid of the same
@@ -397,7 +399,9 @@ is still to come, the row names the run and check that will give it.
        the 3% limit, and a third more current moves that to about 0.06%.
        route_frn6_03 drops 0.051% (0.61 mV) on VDD, worst at a port
        input buffer on the west edge, with the turned banks fed by via
-       stacks from TopMetal1 (route_frn6_02: 0.036%).
+       stacks from TopMetal1 (route_frn6_02: 0.036%); route_frn6_04
+       0.047% (0.56 mV), worst at the clock port's buffer on the west
+       edge.
      - ``frn6``'s sign-off run, checks power and ir; ``make
        frn6-signoff-scripts``, current density
    * - SL5
@@ -422,8 +426,8 @@ is still to come, the row names the run and check that will give it.
        survivor, already proved invisible). Gate-level runs need a netlist
        and were not made then.
      - sign-off run frn6.function (lock, design, bench, coverage and
-       mutants pass); gatesim of route_frn6_01, route_frn6_02 and
-       route_frn6_03, 20 runs each on the synthesized and final netlists,
+       mutants pass); gatesim of route_frn6_01 to route_frn6_04, 20
+       runs each on the synthesized and final netlists,
        all passed, so no bench
        fault was found at six lanes
    * - DV2
@@ -452,18 +456,26 @@ is still to come, the row names the run and check that will give it.
        just above zero then fails at sign-off, and a larger die widens the
        clock terms.
      - serious
-     - Every endpoint keeps 0.05 ns of hold in hand, which covers the
-       measured gap until ``frn6``'s own is measured, and the SRAM inputs
-       alone keep 0.1 ns. Routed hold is repaired on the fast corner's
-       extraction.
-     - route_frn6_01: the flow read 49 ps better than sign-off with one
-       extraction; route_frn6_02: 23 ps with hold repaired on the fast
-       corner's extraction, sign-off hold +0.075 ns, 1,660 hold cells
+     - Routed hold is repaired on the fast corner's extraction, and the
+       SRAM inputs alone keep 0.1 ns. Every endpoint kept 0.05 ns until
+       ``frn6``'s own gap was measured. ``make frn6-hold-gap`` then set the
+       flow's hold on its repair extraction against sign-off's, endpoint
+       by endpoint: at most 6.0 ps, and 11.1 ps at the SRAM inputs. Every
+       endpoint now keeps 0.02 ns.
+     - route_frn6_01: the flow's final report read worst hold 49 ps
+       better than sign-off with one extraction; route_frn6_02: 23 ps on
+       the same report (which extracts with the slow corner's
+       capacitance) with hold repaired on the fast corner's extraction,
+       sign-off hold +0.075 ns, 1,660 hold cells
        against route_04's 1,786 (run record route_frn6_02, Hold cells);
        route_frn6_03: the flow 5 ps below sign-off, sign-off hold
        +0.106 ns, 2,293 hold cells, most of the increase on the lane
        inputs behind a tree of buffers with 0.46 ns more latency (run
-       record route_frn6_03, Clock tree and hold cells)
+       record route_frn6_03, Clock tree and hold cells); route_frn6_04:
+       0.02 ns on every endpoint, largest gap +9.3 ps at an SRAM input
+       and +6.0 ps elsewhere, sign-off hold +0.034 ns (3.6 ps above the
+       flow's), 1,354 hold cells against route_04's 1,786 (run record
+       route_frn6_04)
    * - DV4
      - Sign-off's size check allows 1.5 times ``cells``, so a ceiling of
        80,000 admits 120,000 cells and reads as a relaxed target.
@@ -490,4 +502,5 @@ is still to come, the row names the run and check that will give it.
      - ``bash .ci/run`` in a clean clone of commit a77ae0e: 14 steps, the
        base's and ``frn6``'s, passed in 14 minutes; at commit 3a8a82b, 16
        steps with ``frn6``'s mutant proofs and floorplan fault cases, in 15
+       minutes; at commit 292d555 (release 2.1), the same 16 steps in 13
        minutes

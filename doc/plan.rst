@@ -826,10 +826,21 @@ the base still rebuilds ``step1``.
        flow read setup 0.023 ns better than sign-off
    * - hold margin
      - 0.1 ns on every endpoint
-     - 0.05 ns on every endpoint, 0.1 ns at the SRAM inputs
-     - the base's flow read fast-corner hold 13 ps better than sign-off,
-       and its 0.1 ns everywhere added hold cells that sign-off does not
-       need (run record route_04_hold)
+     - 0.02 ns on every endpoint, 0.1 ns at the SRAM inputs
+     - the base's 0.1 ns everywhere added hold cells that sign-off does not
+       need (run record route_04_hold). ``make frn6-hold-gap`` measured
+       the gap between the flow's hold on its repair extraction and
+       sign-off's, endpoint by endpoint: at most 6.0 ps, and 11.1 ps at the
+       SRAM inputs, on route_frn6_03, the tree trial and route_frn6_04
+       (run record route_frn6_04). route_frn6_02 and route_frn6_03 kept
+       0.05 ns until it was measured
+   * - clock tree cells
+     - left to the tree builder
+     - four inverters and four buffers, ``sg13g2_inv_2`` to ``_16`` and
+       ``sg13g2_buf_2`` to ``_16``
+     - left to pick, the builder made route_frn6_03's tree of buffers
+       alone (1.95 ns of latency at the slow corner); with both kinds
+       named, route_frn6_04's has 1.45 ns
    * - routed hold repair
      - on the one extraction, capacitance times 1.12
      - setup and limits on the slow corner's extraction (times 1.12),
@@ -856,15 +867,18 @@ the base still rebuilds ``step1``.
 
 The SRAM inputs get their larger margin as extra hold uncertainty on the
 SRAMs' clock pins, set in the flow alone. The committed constraints keep
-the specification's 50 ps. The clock tree is built as for ``frn``: leaves of
+the specification's 50 ps. The clock tree is built as for ``frn``, from
+the cells named above: leaves of
 at most six sinks, a buffer beside each clock pin, a maximum skew of
 0.15 ns and a sink slew of 0.2 ns at the slow corner.
 
-Three layouts were run through the whole flow. route_frn6_01 used the base's
+Four layouts were run through the whole flow. route_frn6_01 used the base's
 flow settings, with 0.1 ns of hold margin on every endpoint, and ended with
 setup at +1.348 ns. route_frn6_02 used the settings above but the base's
-exponent banks and a west-pin alternation that restarted in each band;
-route_frn6_03 is the floorplan above:
+exponent banks, a west-pin alternation that restarted in each band, the
+builder's own choice of tree cells and 0.05 ns of hold margin;
+route_frn6_03 is the floorplan above with those two last settings, and
+route_frn6_04 is the floorplan and every setting above:
 
 .. list-table::
    :header-rows: 1
@@ -872,24 +886,31 @@ route_frn6_03 is the floorplan above:
    * - figure (flow's own)
      - route_frn6_02
      - route_frn6_03
+     - route_frn6_04
    * - flow to GDS
      - 81 s on 8 threads
      - 62 s from the placed design, on 8 threads
+     - 62 s from the synthesized netlist, on 8 threads
    * - setup WNS after placement (ideal clocks)
      - +1.380 ns
+     - +1.382 ns
      - +1.382 ns
    * - setup WNS at the end, slow corner
      - +1.274 ns
      - +1.379 ns
-   * - hold WNS at the end, fast corner (flow's extraction)
+     - +1.350 ns
+   * - hold WNS at the end, fast corner (the final report's extraction)
      - +0.098 ns
      - +0.101 ns
+     - +0.049 ns (+0.030 ns on the repair's extraction)
    * - routing violations, antenna violations
+     - 0, 0
      - 0, 0
      - 0, 0
    * - hold cells
      - 1,660 (route_04: 1,786)
      - 2,293 (run record route_frn6_03, Clock tree and hold cells)
+     - 1,354 (run record route_frn6_04, Hold cells)
 
 These are the flow's figures. Sign-off's figures for ``frn6`` come from its
 own sign-off run.

@@ -863,18 +863,32 @@ route_frn6_02, made with the derivative's own settings (plan, Six-lane
 derivative, Flow settings), was rebuilt by ``make signoff RECORD=1`` in a
 clean clone and gave ``SIGNOFF PASS`` with 30 checks, then 31 in its release
 run. route_frn6_03, the same with the exponent banks turned to face their
-readers, did the same in a clean clone of commit a632f8e, release 2.0; the
-figures below are of that run. In it gatesim passed its 20 runs (the ten bench runs on the
+readers, did the same in a clean clone of commit a632f8e, release 2.0.
+route_frn6_04, the same with a clock tree of inverters and buffers and a
+hold margin of 0.02 ns from the measured gap, did the same in a clean clone
+of commit 292d555, release 2.1; the figures below are of that run. In it
+gatesim passed its 20 runs (the ten bench runs on the
 synthesized and the final netlist, from random starts and from all ones),
 and the eight planted faults were each caught: the own scripts' six, a
 Metal3 plate over one density window, and an uplink register whose clock
 pin stands behind four delay cells, which sign-off's clocks check read as
-2.237 ns of port skew against 0.5 (route_frn6_02: 2.340 ns). The own scripts all passed on that
+2.282 ns of port skew against 0.5 (route_frn6_03: 2.237 ns). The own scripts all passed on that
 layout: every chain of 1,100 (one of 1,095) shifted its pattern out, no
-control output was unknown after reset, the worst current density was 0.214
+control output was unknown after reset, the worst current density was 0.213
 of a limit, no density window was over its maximum, and the floorplan and
-keep-out targets held. The hand-off views matched the layout within +2.3 ps
-at every corner (route_frn6_02: +3.4 ps).
+keep-out targets held. The hand-off views matched the layout within +4.2 ps
+at every corner (route_frn6_03: +2.3 ps), against the plan's bound of 10 ps.
+
+The flow's hold is set against sign-off's by ``make frn6-hold-gap``
+(scripts/hold_gap.tcl, scripts/hold_gap_compare.tcl). It is a measurement
+and judges nothing. It extracts the layout as the routed hold repair does and
+compares every endpoint within 0.25 ns of a hold miss with the same
+endpoint in sign-off's fast-corner timing table. It stops, and does not
+report, when the sign-off run is of another ``final.def``, when a line of
+either table cannot be read, and when an endpoint of the flow has no
+sign-off slack; each of the three was tried once with such an input. On
+route_frn6_03, the tree trial and route_frn6_04 the largest gap was 11.1 ps
+at an SRAM input and 6.0 ps elsewhere (run record route_frn6_04).
 
 CI
 ^^
@@ -897,5 +911,7 @@ CI
 
 CI aims at 20 minutes with both levels. In a clean clone with an empty
 HOME, ``bash .ci/run`` passed its 14 steps in 14 minutes (commit a77ae0e),
-while three sign-off runs shared the machine, and its 16 steps in 15
-minutes (commit 3a8a82b), beside one sign-off run.
+while three sign-off runs shared the machine, its 16 steps in 15
+minutes (commit 3a8a82b), beside one sign-off run, and the same 16 steps in
+13 minutes 27 seconds (commit 292d555, release 2.1), beside the end of
+release 2.1's sign-off runs.

@@ -148,8 +148,8 @@ Open, and weaknesses found on the way:
   LEF's values too.
 - `step1` keeps the net of `u_expo.g_capture[0].word[22]` at 276.5 of
   300 fF, where a flip-flop in `u_expo` drives 1,500 to 1,700 um round the
-  exponent banks. On `frn6` no net stands above 61% of its capacitance
-  limit or 61% of its slew limit at sign-off. The
+  exponent banks. On `frn6` (route_frn6_04) no pin stands above 65% of its
+  capacitance limit or 63% of its slew limit at sign-off. The
   ECO stages hold every net that they create or reroute, and every other
   net whose extracted capacitance they move by more than 1.5 fF, to 85% of
   its capacitance and 90% of its slew limit (eco_05: 2,332 and 589 nets in

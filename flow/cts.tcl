@@ -44,7 +44,9 @@ source [file dirname [info script]]/clock_nets.tcl
 # repair
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {"cts" in $hold_repair_stages} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

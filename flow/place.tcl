@@ -22,6 +22,21 @@ buffer_ports
 foreach port {test_se test_mode} {
     insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port -net_name ${port}_port
 }
+# Ports named in delay_port_buffers get a delay cell as their buffer, held as placed.
+foreach {pattern cell} $delay_port_buffers {
+    set swapped 0
+    foreach port [get_ports $pattern] {
+        foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            replace_cell [$inst getName] $cell
+            set_dont_touch [get_cells [$inst getName]]
+            incr swapped
+        }
+    }
+    if {$swapped == 0} { error "place: no port buffer matched $pattern" }
+    puts "place: $swapped port buffers of $pattern are $cell"
+}
 keep_port_buffers
 
 # electrical repair, then setup

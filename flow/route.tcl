@@ -30,7 +30,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {"global_route" in $hold_repair_stages} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion.rpt

@@ -85,6 +85,8 @@ set scan_enable_fanout 8
 # placement
 set place_density 0.62
 set port_buffer sg13g2_buf_4
+# input ports whose port buffer is a delay cell instead, as pairs of a port pattern and a cell
+set delay_port_buffers {}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
 
 # clock tree
@@ -123,6 +125,9 @@ set setup_margin 0.05
 # the constraints' hold uncertainty, and the hold kept in hand at SRAM inputs
 set hold_uncertainty 0.05
 set sram_hold_margin $hold_margin
+# stages that repair hold ahead of the routed repair on extracted wires, which always runs: the clock
+# tree stage (cts, on placement estimates) and global route (global_route, on its wires)
+set hold_repair_stages {cts global_route}
 # capacitance scale of the extraction for hold repair on routed wires; empty: the one extraction above
 set hold_extraction_scale ""
 # cut resistances: the platform's (0) or the technology LEF's (1)

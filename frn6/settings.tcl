@@ -20,6 +20,13 @@ set row_halo_y 4.0
 # layer's pins stand about 5 um apart.
 set west_pin_layers {Metal3 Metal5}
 
+# Each lane data input's port buffer is a delay cell. The inputs' minimum delay of 0 ns counts from
+# the mean clock arrival, and the aligners' leaves arrive 65 to 77 ps after it at the fast corner, so
+# with a plain buffer 757 of these ports also took a hold cell (route_frn6_04); the delay cell does
+# both jobs (the trial after release 2.1: 745 hold cells in place of 1,354, setup unchanged).
+set delay_port_buffers {{lane_ax[*]} sg13g2_dlygate4sd1_1 {lane_ay[*]} sg13g2_dlygate4sd1_1
+    {lane_az[*]} sg13g2_dlygate4sd1_1 {lane_pot[*]} sg13g2_dlygate4sd1_1}
+
 # clock tree
 # Buffers and inverters, named to the tree builder: left to pick, it kept route_frn6_03's tree to
 # buffers alone (CTS-0934, CTS-0946), for 1.95 ns of latency at the slow corner where a tree of both

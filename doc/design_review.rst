@@ -361,6 +361,7 @@ is still to come, the row names the run and check that will give it.
        route_frn6_03: +1.382 ns after placement, +1.375 ns at sign-off,
        where the worst path is bank0's read into its capture register;
        route_frn6_04: +1.349 ns at sign-off on the same read;
+       route_frn6_05: +1.377 ns on bank1's read;
        ``frn6``'s sign-off run, check slack
    * - SL2
      - The aligned bits grow from 1,024 to 1,536 a cycle and the cell area
@@ -374,9 +375,9 @@ is still to come, the row names the run and check that will give it.
        routing has no overflow, so the heights stand (plan, Six-lane
        derivative, Floorplan).
      - channel table of the first placement (``make frn6-images``);
-       route_frn6_02, route_frn6_03 and route_frn6_04 with 0 routing
-       violations (the turned banks of route_frn6_03, whose placement
-       route_frn6_04 keeps, leave the channels at most 0.31 full);
+       route_frn6_02 to route_frn6_05 with 0 routing
+       violations (the turned banks of route_frn6_03, kept since, leave
+       the channels at most 0.31 full);
        ``frn6``'s sign-off run, checks routing and drc
    * - SL3
      - Six lanes put 842 pins on the west edge. On one layer they would
@@ -388,7 +389,7 @@ is still to come, the row names the run and check that will give it.
        band and left one Metal3 pair 2.52 um apart).
      - ``make frn6-check-floorplan`` (pin sides, signal pins no higher
        than Metal5, west pins on each layer at least four tracks apart);
-       route_frn6_03 and route_frn6_04 with 0 routing violations and
+       route_frn6_03 to route_frn6_05 with 0 routing violations and
        421 pins on each layer at least 5.04 um apart; ``frn6``'s sign-off run, checks
        routing, drc and lvs
    * - SL4
@@ -401,7 +402,8 @@ is still to come, the row names the run and check that will give it.
        input buffer on the west edge, with the turned banks fed by via
        stacks from TopMetal1 (route_frn6_02: 0.036%); route_frn6_04
        0.047% (0.56 mV), worst at the clock port's buffer on the west
-       edge.
+       edge; route_frn6_05 0.057% (0.69 mV), worst at the delay cell
+       that buffers ``lane_az[81]`` on the west edge.
      - ``frn6``'s sign-off run, checks power and ir; ``make
        frn6-signoff-scripts``, current density
    * - SL5
@@ -426,7 +428,7 @@ is still to come, the row names the run and check that will give it.
        survivor, already proved invisible). Gate-level runs need a netlist
        and were not made then.
      - sign-off run frn6.function (lock, design, bench, coverage and
-       mutants pass); gatesim of route_frn6_01 to route_frn6_04, 20
+       mutants pass); gatesim of route_frn6_01 to route_frn6_05, 20
        runs each on the synthesized and final netlists,
        all passed, so no bench
        fault was found at six lanes
@@ -475,7 +477,10 @@ is still to come, the row names the run and check that will give it.
        0.02 ns on every endpoint, largest gap +9.3 ps at an SRAM input
        and +6.0 ps elsewhere, sign-off hold +0.034 ns (3.6 ps above the
        flow's), 1,354 hold cells against route_04's 1,786 (run record
-       route_frn6_04)
+       route_frn6_04); route_frn6_05: delay cells as the lane inputs'
+       port buffers, largest gap +9.5 ps at an SRAM input and +6.2 ps
+       elsewhere, sign-off hold +0.070 ns (7 ps above the flow's), 745
+       hold cells (run record route_frn6_05)
    * - DV4
      - Sign-off's size check allows 1.5 times ``cells``, so a ceiling of
        80,000 admits 120,000 cells and reads as a relaxed target.

@@ -381,10 +381,10 @@ changes nothing that the chip routes over.
      - eight chains, seven of 1,100 flip-flops and one of 1,095, with one
        lockup latch
    * - clock insertion delay
-     - mean arrival at the registers, from the clock port, in release
-       2.1's sign-off run (route_frn6_04): ``clk`` 1.448 ns at the slow
-       corner, 0.932 ns at typical and 0.647 ns at fast; ``apb_pclk``
-       0.681, 0.434 and 0.294 ns. The timing views carry the same latency
+     - mean arrival at the port registers, from the clock port, in release
+       2.2's sign-off run (route_frn6_05): ``clk`` 1.476 ns at the slow
+       corner, 0.950 ns at typical and 0.659 ns at fast; ``apb_pclk``
+       0.655, 0.415 and 0.279 ns. The timing views carry the same latency
        (their check compares it with the layout at each corner). A chip
        that balances its own tree against ``frn6`` must allow for these
        figures.

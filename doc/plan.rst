@@ -841,6 +841,16 @@ the base still rebuilds ``step1``.
      - left to pick, the builder made route_frn6_03's tree of buffers
        alone (1.95 ns of latency at the slow corner); with both kinds
        named, route_frn6_04's has 1.45 ns
+   * - port buffers of the lane data inputs
+     - ``sg13g2_buf_1`` from ``buffer_ports``, as at every port but the
+       two test inputs (``sg13g2_buf_4``)
+     - ``sg13g2_dlygate4sd1_1`` at the 768 ports of ``lane_ax``,
+       ``lane_ay``, ``lane_az`` and ``lane_pot``, held as placed
+     - their minimum input delay of 0 ns counts from the mean clock
+       arrival, and the aligners' leaves arrive 65 to 77 ps after it at
+       the fast corner: with a plain buffer, 757 of these ports also took
+       a hold cell (route_frn6_04); the delay cell serves as both
+       (route_frn6_05)
    * - routed hold repair
      - on the one extraction, capacitance times 1.12
      - setup and limits on the slow corner's extraction (times 1.12),
@@ -872,13 +882,14 @@ the cells named above: leaves of
 at most six sinks, a buffer beside each clock pin, a maximum skew of
 0.15 ns and a sink slew of 0.2 ns at the slow corner.
 
-Four layouts were run through the whole flow. route_frn6_01 used the base's
+Five layouts were run through the whole flow. route_frn6_01 used the base's
 flow settings, with 0.1 ns of hold margin on every endpoint, and ended with
 setup at +1.348 ns. route_frn6_02 used the settings above but the base's
 exponent banks, a west-pin alternation that restarted in each band, the
-builder's own choice of tree cells and 0.05 ns of hold margin;
-route_frn6_03 is the floorplan above with those two last settings, and
-route_frn6_04 is the floorplan and every setting above:
+builder's own choice of tree cells, 0.05 ns of hold margin and plain port
+buffers on the lane inputs; route_frn6_03 is the floorplan above with the
+last three of those; route_frn6_04 has every setting above but the lane
+inputs' delay cells, and route_frn6_05 has them all:
 
 .. list-table::
    :header-rows: 1
@@ -887,23 +898,29 @@ route_frn6_04 is the floorplan and every setting above:
      - route_frn6_02
      - route_frn6_03
      - route_frn6_04
+     - route_frn6_05
    * - flow to GDS
      - 81 s on 8 threads
      - 62 s from the placed design, on 8 threads
      - 62 s from the synthesized netlist, on 8 threads
+     - 53 s from the synthesized netlist, on 8 threads
    * - setup WNS after placement (ideal clocks)
      - +1.380 ns
+     - +1.382 ns
      - +1.382 ns
      - +1.382 ns
    * - setup WNS at the end, slow corner
      - +1.274 ns
      - +1.379 ns
      - +1.350 ns
+     - +1.381 ns
    * - hold WNS at the end, fast corner (the final report's extraction)
      - +0.098 ns
      - +0.101 ns
      - +0.049 ns (+0.030 ns on the repair's extraction)
+     - +0.058 ns (+0.063 ns on the repair's extraction)
    * - routing violations, antenna violations
+     - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0
@@ -911,6 +928,7 @@ route_frn6_04 is the floorplan and every setting above:
      - 1,660 (route_04: 1,786)
      - 2,293 (run record route_frn6_03, Clock tree and hold cells)
      - 1,354 (run record route_frn6_04, Hold cells)
+     - 745 (run record route_frn6_05, Hold cells)
 
 These are the flow's figures. Sign-off's figures for ``frn6`` come from its
 own sign-off run.

@@ -866,18 +866,20 @@ run. route_frn6_03, the same with the exponent banks turned to face their
 readers, did the same in a clean clone of commit a632f8e, release 2.0.
 route_frn6_04, the same with a clock tree of inverters and buffers and a
 hold margin of 0.02 ns from the measured gap, did the same in a clean clone
-of commit 292d555, release 2.1; the figures below are of that run. In it
+of commit 292d555, release 2.1. route_frn6_05, the same with delay cells as
+the lane inputs' port buffers, did the same in a clean clone of commit
+9775ac5, release 2.2; the figures below are of that run. In it
 gatesim passed its 20 runs (the ten bench runs on the
 synthesized and the final netlist, from random starts and from all ones),
 and the eight planted faults were each caught: the own scripts' six, a
 Metal3 plate over one density window, and an uplink register whose clock
 pin stands behind four delay cells, which sign-off's clocks check read as
-2.282 ns of port skew against 0.5 (route_frn6_03: 2.237 ns). The own scripts all passed on that
+2.261 ns of port skew against 0.5 (route_frn6_04: 2.282 ns). The own scripts all passed on that
 layout: every chain of 1,100 (one of 1,095) shifted its pattern out, no
-control output was unknown after reset, the worst current density was 0.213
+control output was unknown after reset, the worst current density was 0.195
 of a limit, no density window was over its maximum, and the floorplan and
-keep-out targets held. The hand-off views matched the layout within +4.2 ps
-at every corner (route_frn6_03: +2.3 ps), against the plan's bound of 10 ps.
+keep-out targets held. The hand-off views matched the layout within +3.5 ps
+at every corner (route_frn6_04: +4.2 ps), against the plan's bound of 10 ps.
 
 The flow's hold is set against sign-off's by ``make frn6-hold-gap``
 (scripts/hold_gap.tcl, scripts/hold_gap_compare.tcl). It is a measurement
@@ -888,7 +890,8 @@ report, when the sign-off run is of another ``final.def``, when a line of
 either table cannot be read, and when an endpoint of the flow has no
 sign-off slack; each of the three was tried once with such an input. On
 route_frn6_03, the tree trial and route_frn6_04 the largest gap was 11.1 ps
-at an SRAM input and 6.0 ps elsewhere (run record route_frn6_04).
+at an SRAM input and 6.0 ps elsewhere (run record route_frn6_04), and on
+route_frn6_05 9.5 ps and 6.2 ps (run record route_frn6_05).
 
 CI
 ^^

@@ -14,3 +14,4 @@ route_frn6_01,2026-12-25,d6da90b,signoff,1.375,0.00,0.084,0,0,957898,51279
 route_frn6_02,2026-12-25,a77ae0e,signoff,1.341,0.00,0.075,0,0,960505,52159
 route_frn6_03,2026-12-25,a632f8e,signoff,1.375,0.00,0.106,0,0,973533,52515
 route_frn6_04,2026-12-25,292d555,signoff,1.349,0.00,0.034,0,0,957247,51638
+route_frn6_05,2026-12-25,9775ac5,signoff,1.377,0.00,0.070,0,0,957267,50687

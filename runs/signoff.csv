@@ -27,22 +27,22 @@ frn6,bench_lanes,6
 frn6,bench_merge_latency,8
 frn6,bench_reduce_cycles,192
 frn6,bench_reduce_particles,24
-frn6,cell_area_um2,957247
+frn6,cell_area_um2,957267
 frn6,core_area_um2,3.28073e+06
 frn6,die_area_um2,3.43841e+06
 frn6,excepted_endpoints,222
 frn6,exceptions,10
-frn6,hold_slack_ns,0.033589
+frn6,hold_slack_ns,0.070167
 frn6,interaction_rate_mps,690.052
 frn6,lane_rate,1
 frn6,max_delays_ns,8.695
 frn6,period_ns,8.695
-frn6,power_mw,39.4346
+frn6,power_mw,39.5143
 frn6,reduction_cycles_per_particle,8
-frn6,setup_slack_ns,1.34939
+frn6,setup_slack_ns,1.37717
 frn6,synth_cells,41330
 frn6,timed_endpoints,54064
-frn6,wire_length_um,2.95867e+06
+frn6,wire_length_um,2.95303e+06
 frn_eco,bench_cycles,813
 frn_eco,bench_interactions,3252
 frn_eco,bench_lanes,4

@@ -20,31 +20,32 @@ the sum through a child mask in `CTRL[7:5]`. Both run four force lanes
 the second stepping's function with `NUM_LANES` = 6, laid out from RTL on an
 outline of its own.
 
-![layout of the routed frn6, SRAM column on the east, exponent banks turned above it, keep-out at the north-east corner](runs/route_frn6_04_small.png)
+![layout of the routed frn6, SRAM column on the east, exponent banks turned above it, keep-out at the north-east corner](runs/route_frn6_05_small.png)
 
-**Status.** Release 2.1 is commit 292d555; releases 2.0, 1.2, 1.1 and
-1.0 were commits a632f8e, 31cc954, 8cfa613 and 910e757. Release 2.0 signed
-off `frn6` as run route_frn6_03, whose clock tree the tree builder had
-made of buffers alone and whose flow kept 0.05 ns of hold in hand on every
-endpoint until the gap to sign-off was measured. Release 2.1 changes two
-settings of `frn6` and nothing else: the tree builder is given inverters
-and buffers, and every endpoint keeps 0.02 ns of hold in hand, from the gap
-that `make frn6-hold-gap` measured (at most 6.0 ps, 11.1 ps at the SRAM
-inputs, which keep 0.1 ns). That gives run route_frn6_04: clock latency
-1.45 ns where route_frn6_03 had 1.95, and 1,354 hold cells where it had
-2,293. The commits after 292d555 add its run record and documents. In a
-clean clone of 292d555 with an empty build folder, `make signoff
-RECORD=1` rebuilt `step1` (the same `final.def` as route_04, byte for
-byte), `step2` on it (the same as eco_05) and `frn6` (route_frn6_04), and
-ran the three sign-off runs side by side with `--record`: `frn` (30
-checks), `frn_eco` (31) and `frn6` (30, with its eight planted faults)
-each gave `SIGNOFF PASS`, and every own script and the views' check passed
-on the three layouts. The release runs (`make signoff-release`) then gave
+**Status.** Release 2.2 is commit 9775ac5; releases 2.1, 2.0, 1.2, 1.1
+and 1.0 were commits 292d555, a632f8e, 31cc954, 8cfa613 and 910e757.
+Release 2.0 signed off `frn6` as run route_frn6_03, whose clock tree the
+tree builder had made of buffers alone and whose flow kept 0.05 ns of hold
+in hand on every endpoint. Release 2.1 (route_frn6_04) gave the tree
+builder inverters and buffers and kept 0.02 ns of hold in hand, from the
+gap that `make frn6-hold-gap` measured. Release 2.2 changes one setting of
+`frn6` and nothing else: the 768 lane data inputs get a delay cell as their
+port buffer, since 757 of them had taken a hold cell behind a plain one.
+That gives run route_frn6_05: 745 hold cells where route_frn6_04 had
+1,354, worst hold +0.070 ns where it had +0.034, and setup +1.377 ns. The
+commits after 9775ac5 add its run record and documents. In a clean clone
+of 9775ac5 with an empty build folder, `make signoff RECORD=1` rebuilt
+`step1` (the same `final.def` as route_04, byte for byte), `step2` on it
+(the same as eco_05) and `frn6` (route_frn6_05), and ran the three
+sign-off runs side by side with `--record`: `frn` (30 checks), `frn_eco`
+(31) and `frn6` (30, with its eight planted faults) each gave `SIGNOFF
+PASS`, and every own script and the views' check passed on the three
+layouts. The release runs (`make signoff-release`) then gave
 `SIGNOFF PASS` on all three (`frn` 31 checks, `frn_eco` 32, `frn6` 31,
 record check included).
 Every figure in the `frn6` column below comes from that run
-(route_frn6_04). The `step1` and `step2` columns name runs route_04 and
-eco_05 of release 1.2: releases 2.0 and 2.1 rebuilt both layouts byte for
+(route_frn6_05). The `step1` and `step2` columns name runs route_04 and
+eco_05 of release 1.2: releases 2.0 to 2.2 rebuilt both layouts byte for
 byte, and their sign-off gave the same figures. The open list (`tb/pending`)
 holds one row, the clock arrival target of `step2`, which three attempts
 have not met, so **the design is not signed off** against that target;
@@ -52,32 +53,32 @@ every check that the `signoff` command makes passes on all three layouts.
 
 ## Targets and results
 
-| target | specification | `step1` (route_04) | `step2` (eco_05) | `frn6` (route_frn6_04) |
+| target | specification | `step1` (route_04) | `step2` (eco_05) | `frn6` (route_frn6_05) |
 |---|---|---|---|---|
-| core clock | 115 MHz (8.695 ns), slow 1.08 V 125 C | setup +1.396 ns, TNS 0 | setup +1.018 ns, TNS 0 | setup +1.349 ns, TNS 0 (typical +2.830, fast +3.289) |
-| hold | 50 ps uncertainty, all corners, both modes | +0.107 ns worst (fast) | +0.108 ns worst (fast) | +0.034 ns worst (fast; slow +0.173, typical +0.091), both modes; the flow's own hold within 6.0 ps of sign-off's at every endpoint but the SRAM inputs (run record route_frn6_04) |
+| core clock | 115 MHz (8.695 ns), slow 1.08 V 125 C | setup +1.396 ns, TNS 0 | setup +1.018 ns, TNS 0 | setup +1.377 ns, TNS 0 (typical +2.990, fast +3.428) |
+| hold | 50 ps uncertainty, all corners, both modes | +0.107 ns worst (fast) | +0.108 ns worst (fast) | +0.070 ns worst (fast; slow +0.237, typical +0.126), both modes; the flow's own hold within 6.2 ps of sign-off's at every endpoint but the SRAM inputs (run record route_frn6_05) |
 | APB clock | 50 MHz, asynchronous | met; crossings bounded at 8.695 ns both ways | met | met |
-| scan shift | 25 MHz, 8 chains | setup +18.1 ns; 7 chains of 904 and 1 of 903, all shifted | chain 5 holds 906, all shifted | setup +17.8 ns; 7 chains of 1,100 and 1 of 1,095, 1 lockup latch, all shifted |
+| scan shift | 25 MHz, 8 chains | setup +18.1 ns; 7 chains of 904 and 1 of 903, all shifted | chain 5 holds 906, all shifted | setup +17.95 ns; 7 chains of 1,100 and 1 of 1,095, 1 lockup latch, all shifted |
 | throughput | six interactions per cycle, 690 M/s, at six lanes; four to six lanes accepted | 460 M/s at four lanes (lane rate 1.0): four lanes come nearest the 32,000-cell plan (synth_01) | 460 M/s | 690.05 M/s at six lanes (lane rate 1.0) |
 | reduction | one particle every 8 cycles | 8.0 cycles per particle | 8.0 | 8.0 |
 | merge latency | at most 11 cycles | 8 cycles | 8 cycles | 8 cycles |
-| size | about 32,000 cells; at most 64,000 (`frn6`: about 40,000, at most 80,000) | 32,277 synthesized (30,765 logic cells), 41,428 placed | 32,325 synthesized, 42,240 placed | 41,330 synthesized (39,415 logic cells, 8,795 flip-flops, 161 clock gates), 51,638 placed; cell area 957,247 um2, 48.7% of the core |
+| size | about 32,000 cells; at most 64,000 (`frn6`: about 40,000, at most 80,000) | 32,277 synthesized (30,765 logic cells), 41,428 placed | 32,325 synthesized, 42,240 placed | 41,330 synthesized (39,415 logic cells, 8,795 flip-flops, 161 clock gates), 50,687 placed; cell area 957,267 um2, 48.7% of the core |
 | outline | aspect 1.4, 46% start; die area fixed at freeze | die 1480.80 x 2063.88 um, 3,056,194 um2; core 1440.48 x 2018.52 um, 46.0% | same outline | die 1571.04 x 2188.62 um, 3,438,410 um2; core 1530.72 x 2143.26 um, 46.0% |
 | keep-out | about 6% at the north-east corner, nothing below TopMetal1 | 362.88 x 506.52 um, 6.01%; no row within 1.92 um | unchanged | 384.96 x 536.76 um, 6.01% |
 | west pins | on the west edge | 580 on Metal3, 3.36 um apart | unchanged | 842 on Metal3 and Metal5 in turn along the edge, at least 5.04 um apart on each layer |
-| port-register skew | sign-off's 0.5 ns (`clk`), 0.6 ns (`apb_pclk`), 1.2 ns (shift) | 0.138 ns worst (func and shift, slow) | 0.140 ns worst | 0.066 ns (`clk`), 0.022 ns (`apb_pclk`), 0.105 ns in shift |
-| clock tree | IHP fanout limit 8 | a buffer at each clock pin, then 1,743 buffers on 1,355 leaves of at most 6 sinks; latency 1.83 ns, skew 0.25 ns | tree and its wires unchanged, 2 sinks added on branches of 7.8 and 12.0 um | built as `step1`'s from named inverters and buffers, 2,303 cells (mostly inverters) on 1,668 leaves of at most 6 sinks; latency 1.448 ns (slow), 0.932 (typical), 0.647 (fast); skew 0.169 ns; clock-pin slew at typical 53.6 ps of 150; own clock script: registers' insertion delay 1.490 to 1.694 ns (slow), skew 0.204 ns (slow), 0.137 (typical), 0.097 (fast) |
-| electrical | Liberty's slew, capacitance and fanout limits | worst capacitance 276.5 of 300 fF | no cell pin within 27.6 fF of its capacitance limit (worst pin an SRAM output, 36.4 of 64 fF); nets that the ECOs created, rerouted or coupled anew at most 81.5% of capacitance and 83.2% of slew limits | worst capacitance 65% of its limit (an SRAM output, 41.5 of 64 fF), worst slew 63% (an SRAM address, 0.374 of 0.595 ns), fanout at most 8 |
-| static IR drop | 3% per rail | 0.047% (0.56 mV), feed points at 150 um | 0.046% (0.56 mV) | 0.047% VDD (0.56 mV), 0.036% VSS |
-| current density | within the technology LEF | worst 0.256 of a limit (Metal1 rail) | worst 0.258 of a limit | worst 0.213 of a limit (Metal1 rail) |
-| metal density | no window over a maximum | Activ 35.3%, metals at most 31.5% (limits 65%, 75%) | Activ 35.5%, metals at most 31.7% | Activ 32.9%, metals at most 28.6% |
-| power | (not a target) | 34.2 mW at typical on the workload, 7.2 mW by sign-off's clock figure | 34.3 mW | 39.4 mW at typical on the workload, 7.7 mW clock |
-| hold cells | | 1,786 | | 1,354 (run record route_frn6_04; route_frn6_03: 2,293) |
-| wire length | | 2.63 m | 2.75 m | 2.96 m |
+| port-register skew | sign-off's 0.5 ns (`clk`), 0.6 ns (`apb_pclk`), 1.2 ns (shift) | 0.138 ns worst (func and shift, slow) | 0.140 ns worst | 0.072 ns (`clk`), 0.018 ns (`apb_pclk`), 0.075 ns in shift |
+| clock tree | IHP fanout limit 8 | a buffer at each clock pin, then 1,743 buffers on 1,355 leaves of at most 6 sinks; latency 1.83 ns, skew 0.25 ns | tree and its wires unchanged, 2 sinks added on branches of 7.8 and 12.0 um | built as `step1`'s from named inverters and buffers, 2,272 cells (mostly inverters) on 1,663 leaves of at most 6 sinks; latency 1.476 ns (slow), 0.950 (typical), 0.659 (fast); skew 0.144 ns; clock-pin slew at typical 53.0 ps of 150; own clock script: registers' insertion delay 1.488 to 1.672 ns (slow), skew 0.184 ns (slow), 0.131 (typical), 0.105 (fast) |
+| electrical | Liberty's slew, capacitance and fanout limits | worst capacitance 276.5 of 300 fF | no cell pin within 27.6 fF of its capacitance limit (worst pin an SRAM output, 36.4 of 64 fF); nets that the ECOs created, rerouted or coupled anew at most 81.5% of capacitance and 83.2% of slew limits | worst capacitance 69% of its limit (an SRAM output, 44.1 of 64 fF), worst slew 61% (an SRAM address, 0.364 of 0.595 ns), fanout at most 8 |
+| static IR drop | 3% per rail | 0.047% (0.56 mV), feed points at 150 um | 0.046% (0.56 mV) | 0.057% VDD (0.69 mV), 0.034% VSS |
+| current density | within the technology LEF | worst 0.256 of a limit (Metal1 rail) | worst 0.258 of a limit | worst 0.195 of a limit (Metal1 rail) |
+| metal density | no window over a maximum | Activ 35.3%, metals at most 31.5% (limits 65%, 75%) | Activ 35.5%, metals at most 31.7% | Activ 32.9%, metals at most 28.5% |
+| power | (not a target) | 34.2 mW at typical on the workload, 7.2 mW by sign-off's clock figure | 34.3 mW | 39.5 mW at typical on the workload, 7.8 mW clock |
+| hold cells | | 1,786 | | 745 (run record route_frn6_05; route_frn6_04: 1,354, route_frn6_03: 2,293) |
+| wire length | | 2.63 m | 2.75 m | 2.95 m |
 | DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
 | ECO budget | at most 400 existing instances moved or resized per ECO | | ECO A 0, ECO B 0 | |
 | clock wires of `step2` | the clock tree kept as built | | 1,913 of 1,915 clock nets as in `step1`, 2 leaves with a branch added; at the leaves at most 1.7 ps beyond the new load, elsewhere at most -9.0 ps (0.47%, slow); the target stands in `tb/pending` | |
-| hand-off views | the plan's bound of 10 ps on an optimistic model figure | at most +2.2 ps (slow), +1.9 (typical), +1.4 (fast) | +2.2, +1.9, +1.4 ps | at most +4.2 ps (slow), +2.0 (typical), +2.7 (fast) |
+| hand-off views | the plan's bound of 10 ps on an optimistic model figure | at most +2.2 ps (slow), +1.9 (typical), +1.4 (fast) | +2.2, +1.9, +1.4 ps | at most +1.8 ps (slow), +1.4 (typical), +3.5 (fast) |
 | coverage | 90% lines and branches | 99.75% lines, 98.63% branches | 99.75%, 98.63% | 99.75%, 98.63% |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; both survivors proved invisible at the ports | 30 of 30, 19 of 20; the survivor proved invisible too | 30 of 30, 19 of 20; the survivor is `step2`'s (`u_merge.taken` never reset), proved invisible on `frn6`'s sources too |
 
@@ -105,7 +106,7 @@ pins on two layers, SRAM column and exponent banks turned so that their
 pin edges face their readers; its flow settings (the LEF's cut resistances, hold margins
 of 0.02 ns, from the measured gap to sign-off, and 0.1 ns at the SRAM
 inputs, routed hold repair on the fast corner's extraction, a clock tree of
-named inverters and buffers); CI beside the base's; its own scripts registered with
+named inverters and buffers, delay cells as the lane inputs' port buffers); CI beside the base's; its own scripts registered with
 its sign-off as planted faults, with new faults for metal density and
 port-register skew; hand-off views. `frn6`'s RTL is frozen: its sources
 (the second stepping's with `NUM_LANES` = 6, no change of its own beyond
@@ -148,8 +149,8 @@ Open, and weaknesses found on the way:
   LEF's values too.
 - `step1` keeps the net of `u_expo.g_capture[0].word[22]` at 276.5 of
   300 fF, where a flip-flop in `u_expo` drives 1,500 to 1,700 um round the
-  exponent banks. On `frn6` (route_frn6_04) no pin stands above 65% of its
-  capacitance limit or 63% of its slew limit at sign-off. The
+  exponent banks. On `frn6` (route_frn6_05) no pin stands above 69% of its
+  capacitance limit or 61% of its slew limit at sign-off. The
   ECO stages hold every net that they create or reroute, and every other
   net whose extracted capacitance they move by more than 1.5 fF, to 85% of
   its capacitance and 90% of its slew limit (eco_05: 2,332 and 589 nets in
@@ -175,33 +176,40 @@ Open, and weaknesses found on the way:
   extraction, and `make frn6-hold-gap` sets that extraction's hold against
   sign-off's, endpoint by endpoint. On route_frn6_03, the tree trial and
   route_frn6_04 the flow was at most 6.0 ps optimistic at any endpoint, and
-  11.1 ps at an SRAM input, so route_frn6_04 keeps 0.02 ns on every
-  endpoint and 0.1 ns at the SRAM inputs. The flow's final report still
+  11.1 ps at an SRAM input, so route_frn6_04 and route_frn6_05 keep 0.02 ns
+  on every endpoint and 0.1 ns at the SRAM inputs; on route_frn6_05 the
+  largest gaps are 6.2 and 9.5 ps. The flow's final report still
   extracts both corners with the slow corner's capacitance: its fast hold
-  (+0.049 ns on route_frn6_04) is not the figure that repair works to, and
+  (+0.058 ns on route_frn6_05) is not the figure that repair works to, and
   the 23 ps that the documents gave for route_frn6_02 compared that report
-  with sign-off. The gap is measured on three layouts of one outline.
-  Sign-off reads route_frn6_04's worst hold at +0.034 ns, 3.6 ps above the
-  flow's.
-- `frn6` carries 1,354 hold cells (route_frn6_03: 2,293; route_04:
-  1,786), 770 of them on port inputs and 560 at SRAM inputs. Most of the
-  port-input cells (757) sit on the six lanes' data inputs into their
-  aligners. Their input delay of 0 ns counts from the mean clock arrival,
-  and the aligners' leaves arrive 0.065 to 0.077 ns after it at the fast
-  corner. Without their cells, 1 of those 736 endpoints would miss hold at
-  sign-off and 725 would meet it by under 0.05 ns (about 420 of them by
-  under the flow's 0.02 ns margin). 1,038 of the 1,354 cells go in at the
-  clock tree stage, on estimated wires, so some of them buy more than
-  the margin on extracted wires; no stage takes such cells out. The tree builder
-  left to itself made route_frn6_03's tree of buffers alone, with 1.95 ns
-  of latency and 8.8 mW of clock power; with inverters and buffers named,
-  route_frn6_04's has 1.45 ns and 7.7 mW (run record route_frn6_04).
-  Clocking the aligners' input registers earlier (useful skew) is untried.
+  with sign-off. The gap is measured on four layouts of one outline.
+  Sign-off reads route_frn6_05's worst hold at +0.070 ns, 7 ps above the
+  flow's +0.063 ns.
+- `frn6` carries 745 hold cells (route_frn6_04: 1,354; route_frn6_03:
+  2,293; route_04: 1,786), 579 of them at SRAM inputs, which keep the
+  plan's 0.1 ns, and 137 on port inputs. The six lanes' data inputs, whose
+  input delay of 0 ns counts from the mean clock arrival while the
+  aligners' leaves arrive 0.065 to 0.077 ns after it at the fast corner,
+  took 757 hold cells behind plain port buffers in route_frn6_04; their port
+  buffers are now delay cells, and 113 hold cells remain on them. Those
+  and the other 24 port-input cells went in at global route, and on
+  sign-off's parasitics 135 of the 137 endpoints would meet hold by 0.05
+  to 0.1 ns without them: the global route's wires read these paths faster
+  than extracted wires do, which is not analysed further (run record
+  route_frn6_05). Repairing hold only on later stages' wires gave more
+  cells, not fewer (1,766 and 1,712 in the trials of that record), so the
+  clock tree stage's repair on estimated wires stays; no stage takes out a
+  cell that extracted wires show to be more than the margin needs. The tree
+  builder left to itself made route_frn6_03's tree of buffers alone, with
+  1.95 ns of latency and 8.8 mW of clock power; with inverters and buffers
+  named, route_frn6_05's has 1.48 ns and 7.8 mW. Clocking the aligners'
+  input registers earlier (useful skew) is untried.
 - `frn6`'s turned exponent banks leave the area east of them, below the
   keep-out, about a tenth full (1,261 cells, mostly of the merge, next to
   the uplink buffer). VDD's worst drop rose from 0.036% (route_frn6_02) to
-  0.051% (route_frn6_03) and is 0.047% in route_frn6_04, at the west edge
-  (a port input buffer, then the clock port's buffer), away from the banks,
+  0.051% (route_frn6_03), was 0.047% in route_frn6_04 and is 0.057% in
+  route_frn6_05, at the west edge (the delay cell that buffers
+  `lane_az[81]`), away from the banks,
   which TopMetal1 feeds by via stacks in place of Metal5 straps; all lie
   far below the 3% limit.
 - `make signoff` runs the three sign-off runs side by side. In the release

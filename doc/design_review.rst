@@ -508,4 +508,5 @@ is still to come, the row names the run and check that will give it.
        base's and ``frn6``'s, passed in 14 minutes; at commit 3a8a82b, 16
        steps with ``frn6``'s mutant proofs and floorplan fault cases, in 15
        minutes; at commit 292d555 (release 2.1), the same 16 steps in 13
+       minutes; at commit 91d2e6e (release 2.2 and its documents), in 11
        minutes

@@ -917,4 +917,5 @@ HOME, ``bash .ci/run`` passed its 14 steps in 14 minutes (commit a77ae0e),
 while three sign-off runs shared the machine, its 16 steps in 15
 minutes (commit 3a8a82b), beside one sign-off run, and the same 16 steps in
 13 minutes 27 seconds (commit 292d555, release 2.1), beside the end of
-release 2.1's sign-off runs.
+release 2.1's sign-off runs, and in 11 minutes 18 seconds (commit 91d2e6e,
+release 2.2 and its documents) on an otherwise idle machine.

@@ -111,5 +111,9 @@ max = 8.0
 figure = "bench_max_merge_latency"
 max = 11
 
-# the outline (46% starting utilization, aspect 1.4) is fixed at this level's RTL freeze and
-# then added here as a goal on die_area_um2
+# outline fixed at this level's RTL freeze: die 1571.04 x 2188.62 um (core 1530.72 x 2143.26 um,
+# aspect 1.40, 46% starting utilization); the band allows rounding, not a site or a row more or less
+[[goal]]
+figure = "die_area_um2"
+min = 3437900
+max = 3438900

@@ -8,12 +8,6 @@ synth = "build/frn6/flow/synth.v"
 def = "build/frn6/flow/final.def"
 gds = "build/frn6/flow/final.gds"
 
-# The outline is fixed at this level's RTL freeze (1571.04 x 2188.62 um), until the lock carries it.
-[[goal]]
-figure = "die_area_um2"
-min = 3437900
-max = 3438900
-
 # Planted faults of the own sign-off scripts on frn6's layout. Each is built in a copy of the project,
 # so the build damages the copy's files and the check reads them through relative paths.
 

@@ -400,3 +400,18 @@ The hand-off views of ``frn6`` are built by make from its own layout and
 sign-off run, in the same set and form as the base's (section Timing views
 and constraints), with ``make frn6-views`` and checked against the layout
 with ``make frn6-check-views``.
+
+Metal revision ``frn6_eco``
+---------------------------
+
+``frn6_eco`` is ``frn6`` with ECO C (interface, Counter clear in metal). It
+shares every base layer with ``frn6``: cells, places, pins, outline, clock
+tree and fill are the same, and only wires and vias differ. To the chip it
+is the same block with the same abstract and the same pins.
+
+Software tells the two apart by ``INFO[15:8]`` (2 for ``frn6``, 3 for
+``frn6_eco``) and uses ``CMD.CLEAR_COUNTS`` only where it reads 3. On
+``frn6`` the bit is ignored, so a driver that writes it there gets neither
+an error nor a clear. To restart the statistics without losing a sticky
+error, the driver writes ``CMD`` with ``CLEAR_COUNTS`` alone, and reads
+``STATUS`` later as before. ``CMD.CLEAR`` still clears both.

@@ -777,3 +777,70 @@ A core reset clears ``MASK`` with the rest of ``CTRL``, so every child is
 disabled until the board writes ``CTRL`` again, mask included. An APB
 reset alone keeps ``MASK`` and the core runs on. ``MASK`` has no status bit
 or counter of its own, and ``CTRL`` reads it back from the status snapshot.
+
+Counter clear in metal (``frn6_eco``)
+-------------------------------------
+
+``frn6_eco`` is ``frn6`` with one late change, ECO C, made in the metal
+layers alone. It adds a command bit that clears the four counters and
+leaves the sticky status bits alone, so that software can restart its
+statistics without losing an error that it has not yet read. ``INFO`` reads
+version 3. Everything else in this document holds for ``frn6_eco`` as for
+``frn6``. In ``frn6`` (version 2) a write of ``CMD[2]`` has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 68
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x004
+     - ``CMD``
+     - W, core
+     - [0] ``SWAP``: request a bank swap; [1] ``CLEAR``: clear the sticky
+       status bits and the counters; [2] ``CLEAR_COUNTS``: clear
+       ``INF_NAN_COUNT``, ``SAT_COUNT``, ``RETRY_COUNT`` and
+       ``MERGE_COUNT``, and leave ``STATUS`` as it is. Other bits have no
+       effect. Reads 0.
+   * - 0x01C
+     - ``INFO``
+     - R, APB
+     - [3:0] ``NUM_LANES`` (6); [15:8] version, 3. Reads 0x0000_0306.
+
+``CLEAR_COUNTS`` acts in the core cycle in which the write reaches the
+core, the same cycle in which ``CLEAR`` would act, and the write completes
+as every write of a core register does. An event that a counter counts in
+that cycle is counted after the clear, as for ``CMD.CLEAR``, so the counter
+then holds the number of events of that cycle (``RETRY_COUNT`` can take two
+posts in one cycle). A sticky bit whose event comes in that cycle is set as
+usual, and a sticky bit that was set stays set. The bits act independently:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - ``CMD[2:1]``
+     - counters
+     - sticky bits ``STATUS[8:3]``
+   * - ``00``
+     - keep counting
+     - kept
+   * - ``01`` (``CLEAR``)
+     - cleared, then count that cycle's events
+     - cleared, then set by that cycle's events
+   * - ``10`` (``CLEAR_COUNTS``)
+     - cleared, then count that cycle's events
+     - kept, and set by that cycle's events
+   * - ``11``
+     - cleared, then count that cycle's events
+     - cleared, then set by that cycle's events
+
+``SWAP`` may be set in the same write and acts as it does alone. A write of
+``CMD`` follows the reset rules of every core register: during a core
+reset, and until the first status snapshot after it, it completes with
+``apb_pslverr`` and has no effect, and the counters read 0 after a core
+reset. An APB reset alone keeps the counters and the sticky bits, and the
+first write of ``CMD`` after it acts normally once the first snapshot has
+arrived.

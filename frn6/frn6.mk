@@ -1,7 +1,7 @@
 # Six-lane derivative frn6: sources, layout and sign-off on a build of its own
 
 FRN6 := build/frn6
-FRN6_PATCHES := $(STEP2_PATCHES) frn6/lanes.patch
+FRN6_PATCHES := $(STEP2_PATCHES) frn6/lanes.patch frn6/version.patch
 FRN6_SETTINGS := frn6/settings.tcl
 FRN6_MAKE = $(MAKE) --no-print-directory BUILD=$(FRN6)/flow DESIGN_JSON=design_frn6.json \
 	LEVEL_SETTINGS=$(FRN6_SETTINGS) SIGNOFF_CONFIG=frn6 REVISION=frn6

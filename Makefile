@@ -271,6 +271,9 @@ include eco/eco.mk
 # the six-lane derivative frn6: make frn6-TARGET runs a flow target on its own build
 include frn6/frn6.mk
 
+# the metal revision frn6_eco: ECO C on the routed frn6 database
+include frn6_eco/frn6_eco.mk
+
 clean-flow:
 	rm -rf $(BUILD)
 

@@ -4,9 +4,11 @@ REVISION ?= step1
 VIEW_LAYOUT_step1 := build/flow
 VIEW_LAYOUT_step2 := build/step2/flow
 VIEW_LAYOUT_frn6 := build/frn6/flow
+VIEW_LAYOUT_frn6_eco := build/frn6_eco/flow
 VIEW_SIGNOFF_step1 = $(SIGNOFF_OUT)/frn
 VIEW_SIGNOFF_step2 = $(SIGNOFF_OUT)/frn_eco
 VIEW_SIGNOFF_frn6 = $(SIGNOFF_OUT)/frn6
+VIEW_SIGNOFF_frn6_eco = $(SIGNOFF_OUT)/frn6_eco
 VIEW_LAYOUT = $(VIEW_LAYOUT_$(REVISION))
 VIEW_SIGNOFF = $(VIEW_SIGNOFF_$(REVISION))
 VIEW_DIR = build/views/$(REVISION)
@@ -21,7 +23,7 @@ VIEW_FAULTS = tests/faults/views
 .PHONY: views check-views check-views-faults views-revision
 
 views-revision:
-	@test -n "$(VIEW_LAYOUT)" || { echo "views: REVISION is step1, step2 or frn6, not $(REVISION)"; exit 1; }
+	@test -n "$(VIEW_LAYOUT)" || { echo "views: REVISION is step1, step2, frn6 or frn6_eco, not $(REVISION)"; exit 1; }
 
 # The views are rebuilt whole each time, in under half a minute, so that none is left from an older layout.
 # Sign-off's parasitics and reports belong to the layout only if its run read the same DEF.

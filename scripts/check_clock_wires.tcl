@@ -1,4 +1,7 @@
-# step2's clock wires and clock arrivals against step1's
+# An ECO layout's clock wires and clock arrivals against its start's (step2 against step1 unless
+# CLOCK_WIRES_NAMES names the two)
+
+lassign [expr {[info exists ::env(CLOCK_WIRES_NAMES)] ? $::env(CLOCK_WIRES_NAMES) : {step1 step2}}] start_name eco_name
 
 proc stop {text} { puts "FAIL clock wires: $text"; exit 1 }
 
@@ -118,12 +121,12 @@ proc check_wires {step1_path step2_path classes_path} {
         foreach key [lsort [dict keys $tree_count "$port *"]] {
             lappend parts "[dict get $tree_count $key] [lrange $key 1 end]"
         }
-        if {![llength $parts]} { stop "step1 has no tree from $port" }
-        puts "clock wires: $port tree in step1: [join $parts {, }]"
+        if {![llength $parts]} { stop "$::start_name has no tree from $port" }
+        puts "clock wires: $port tree in $::start_name: [join $parts {, }]"
     }
-    puts "clock wires: [llength $clock_nets] nets of type CLOCK in step1, $outside of them outside the two trees"
+    puts "clock wires: [llength $clock_nets] nets of type CLOCK in $::start_name, $outside of them outside the two trees"
     if {[llength $untyped]} {
-        stop "[llength $untyped] nets of the clock trees are not of type CLOCK in step1, so they would go unchecked: [lrange $untyped 0 4]"
+        stop "[llength $untyped] nets of the clock trees are not of type CLOCK in $::start_name, so they would go unchecked: [lrange $untyped 0 4]"
     }
 
     set failed {}
@@ -135,7 +138,7 @@ proc check_wires {step1_path step2_path classes_path} {
         set class unchanged
         set notes {}
         if {![info exists nets2($name)]} {
-            puts "clock wires: $name missing in step2"
+            puts "clock wires: $name missing in $::eco_name"
             lappend failed $name
             lappend classes "net $name changed [dict get $record parent]"
             continue
@@ -163,7 +166,7 @@ proc check_wires {step1_path step2_path classes_path} {
             }
             if {$renamed ne ""} {
                 set removed [lsearch -all -inline -not -exact $removed $renamed]
-                puts "clock wires: $name load [lindex $renamed 0] renamed [lindex $load 0] in step2, same cell and place"
+                puts "clock wires: $name load [lindex $renamed 0] renamed [lindex $load 0] in $::eco_name, same cell and place"
                 continue
             }
             lappend new_loads $load
@@ -204,7 +207,7 @@ proc check_wires {step1_path step2_path classes_path} {
     # A net of type CLOCK that step1 lacks is a change of the tree.
     foreach name [lsort [array names nets2]] {
         if {[dict get $nets2($name) type] eq "CLOCK" && ![info exists nets1($name)]} {
-            puts "clock wires: $name is a clock net new in step2"
+            puts "clock wires: $name is a clock net new in $::eco_name"
             lappend failed $name
         }
     }
@@ -217,7 +220,7 @@ proc check_wires {step1_path step2_path classes_path} {
     if {[llength $failed]} {
         set named [join [lrange $failed 0 2] {, }]
         if {[llength $failed] > 3} { append named " and [expr {[llength $failed] - 3}] more" }
-        puts "FAIL clock wires: [llength $failed] of $compared clock nets differ from step1: $named ($unchanged unchanged, $branches with added branches)"
+        puts "FAIL clock wires: [llength $failed] of $compared clock nets differ from $::start_name: $named ($unchanged unchanged, $branches with added branches)"
         return 1
     }
     puts "clock wires: $compared nets compared, $unchanged unchanged, $branches with added branches"
@@ -298,7 +301,7 @@ proc check_arrivals {classes_path corner step1_path step2_path limit} {
         if {$share > [lindex [dict get $worst $class] 2]} { dict set worst $class [list $shift $rest $share $pin] }
     }
     set only2 [llength [lmap pin [dict keys $step2] { expr {[dict exists $step1 $pin] ? [continue] : $pin} }]]
-    puts "$label [expr {[dict size $step1] - $only1}] clock pins in both layouts, $only1 in step1 alone, $only2 in step2 alone"
+    puts "$label [expr {[dict size $step1] - $only1}] clock pins in both layouts, $only1 in $::start_name alone, $only2 in $::eco_name alone"
 
     set failures {}
     foreach class {unchanged branch changed} {
@@ -416,7 +419,7 @@ proc coupling_spef {classes_path step1_spef step2_spef out_path} {
     }
     close $channel
     close $out
-    puts "clock wires: $replaced unchanged clock nets take step2's parasitics in $out_path"
+    puts "clock wires: $replaced unchanged clock nets take $::eco_name's parasitics in $out_path"
     expr {$replaced != [dict size $blocks]}
 }
 

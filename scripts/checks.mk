@@ -25,8 +25,17 @@ SIGNOFF_RUN = $(SIGNOFF_OUT)/frn6
 CHECKS = build/checks/frn6
 CHECK_RTL_FILES = $(RTL_FILES)
 REFERENCE_DEF =
+else ifeq ($(REVISION),frn6_eco)
+# run with BUILD at frn6's build (make frn6_eco-TARGET), whose floorplan and chains it keeps
+REVISION_BUILD = build/frn6_eco/flow
+SCAN_REPORT = $(BUILD)/place.log
+SIGNOFF_RUN = $(SIGNOFF_OUT)/frn6_eco
+CHECKS = build/checks/frn6_eco
+CHECK_RTL_FILES = $(RTL_FILES)
+# every cell, the SRAMs among them, stays where frn6 put it
+REFERENCE_DEF = $(BUILD)/final.def
 else
-$(error REVISION is step1, step2 or frn6, not $(REVISION))
+$(error REVISION is step1, step2, frn6 or frn6_eco, not $(REVISION))
 endif
 
 # The second stepping keeps step1's outline and rows, so both take the utilization from step1's
@@ -50,7 +59,7 @@ KIT_TECH_LEF = $(CELL_VIEWS)/lef/sg13g2_tech.lef
 
 SIGNOFF_SCRIPTS = check-scan check-reset-x check-current check-clocks check-floorplan-final check-density
 SIGNOFF_SCRIPT_FAULTS = check-scan-faults check-reset-x-faults check-current-faults check-clocks-faults check-density-faults
-ifeq ($(REVISION),step2)
+ifneq ($(filter step2 frn6_eco,$(REVISION)),)
 SIGNOFF_SCRIPTS += check-clock-wires
 endif
 
@@ -204,9 +213,11 @@ check-floorplan-final:
 CLOCK_WIRES = $(CHECKS)/clock_wires
 CLOCK_WIRES_STEP1_DB = $(BUILD)/final.odb
 CLOCK_WIRES_STEP2_DB = $(REVISION_BUILD)/final.odb
-CLOCK_WIRES_STEP1_NETLIST = $(SIGNOFF_OUT)/frn/layout/final.v
+CLOCK_WIRES_START_RUN = $(SIGNOFF_OUT)/$(if $(filter frn6_eco,$(REVISION)),frn6,frn)
+CLOCK_WIRES_NAMES = $(if $(filter frn6_eco,$(REVISION)),frn6 frn6_eco,step1 step2)
+CLOCK_WIRES_STEP1_NETLIST = $(CLOCK_WIRES_START_RUN)/layout/final.v
 CLOCK_WIRES_STEP2_NETLIST = $(CLOCK_NETLIST)
-CLOCK_WIRES_STEP1_SPEF = $(SIGNOFF_OUT)/frn/parasitics/$(1).spef
+CLOCK_WIRES_STEP1_SPEF = $(CLOCK_WIRES_START_RUN)/parasitics/$(1).spef
 CLOCK_WIRES_STEP2_SPEF = $(CLOCK_SPEF_DIR)/$(1).spef
 CLOCK_WIRES_CORNERS = $(CLOCK_CORNERS)
 # Percent of step1's arrival at a pin, beyond what a new load explains. Rerouted neighbours moved
@@ -215,7 +226,7 @@ CLOCK_WIRES_CORNERS = $(CLOCK_CORNERS)
 # the flow's views (verification, Clock wires of the second stepping).
 CLOCK_SHIFT_LIMIT = 2
 CLOCK_WIRES_DUMP = $(LAYOUT_TOOL) -threads 1 -no_init -no_splash -exit scripts/clock_wires.tcl
-CHECK_CLOCK_WIRES = tclsh scripts/check_clock_wires.tcl
+CHECK_CLOCK_WIRES = CLOCK_WIRES_NAMES="$(CLOCK_WIRES_NAMES)" tclsh scripts/check_clock_wires.tcl
 
 # $(call clock_arrivals,NETLIST,SPEF,CORNER,OUT[,STEP2_SPEF]) leaves the log in OUT.log
 clock_arrivals = ARRIVAL_NETLIST=$(1) ARRIVAL_SPEF=$(2) ARRIVAL_CORNER=$(3) ARRIVAL_OUT=$(4) \

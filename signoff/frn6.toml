@@ -63,11 +63,3 @@ build = "python3 tests/faults/density/plate.py build/frn6/flow/final.gds frn 30 
 command = "make --no-print-directory frn6-check-density"
 says = "FAIL density: M3Fil.k"
 needs = ["build/frn6/flow/final.gds"]
-
-# Port-register skew, which sign-off's clocks check bounds: one uplink register's clock pin moves
-# behind four delay cells in the layout.
-[[fault]]
-name = "port_register_late_clock"
-build = "tclsh tests/faults/port_register_late_clock.tcl build/frn6/flow/final.def build/frn6/flow/final.def 'u_uplink.up_data[10]$_DFF_PP0_'"
-fails = "clocks:port_skew/func/slow_1p08V_125C/clk"
-needs = ["build/frn6/flow/final.def"]

@@ -195,32 +195,38 @@ bench:
 include tests/lanes/lanes.mk
 
 # Whole sign-off of every level from a clean build: step1 to GDS, the second stepping's ECO stages on
-# the routed step1 database and frn6 to GDS, the three sign-off runs side by side (each about 100
-# minutes, most of them in DRC), then the project's own scripts and the hand-off views with their
-# check on the three layouts. RECORD=1 writes the figures to runs/signoff.csv.
+# the routed step1 database, frn6 to GDS and ECO C on the routed frn6 database, the four sign-off runs,
+# then the project's own scripts and the hand-off views with their check on the four layouts.
+# Three runs side by side take the machine's 15 cores and about 42 GB, so frn6_eco starts when frn
+# ends (each run about 100 minutes, most of them in DRC). RECORD=1 writes the figures to
+# runs/signoff.csv.
 SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS = $(if $(RECORD),--record)
-SIGNOFF_NAMES := frn frn_eco frn6
+SIGNOFF_NAMES := frn frn_eco frn6 frn6_eco
 # $(call signoff_run,CONFIGURATION,SUFFIX,FLAGS) runs into build/signoff/CONFIGURATION+SUFFIX and
 # leaves the verdict's exit status in its .status file
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)$(2) $(3) \
 	> $(SIGNOFF_OUT)/$(1)$(2).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1)$(2).status; tail -40 $(SIGNOFF_OUT)/$(1)$(2).log
+# $(call signoff_all,SUFFIX,FLAGS): four runs, at most three at once
+signoff_all = { $(call signoff_run,frn,$(1),$(2)); $(call signoff_run,frn6_eco,$(1),$(2)); } & \
+	{ $(call signoff_run,frn_eco,$(1),$(2)); } & { $(call signoff_run,frn6,$(1),$(2)); } & wait
 
 signoff:
-	rm -rf $(BUILD) $(STEP2) $(FRN6) $(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_OUT)/$(name))
+	rm -rf $(BUILD) $(STEP2) $(FRN6) $(FRN6_ECO) $(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_OUT)/$(name))
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) finish
 	$(MAKE) step2
-	$(MAKE) frn6-finish
-	{ $(call signoff_run,frn,,$(SIGNOFF_FLAGS)); } & { $(call signoff_run,frn_eco,,$(SIGNOFF_FLAGS)); } & \
-		{ $(call signoff_run,frn6,,$(SIGNOFF_FLAGS)); } & wait
+	$(MAKE) frn6_eco-finish
+	$(call signoff_all,,$(SIGNOFF_FLAGS))
 	failed=0; \
 	for revision in step1 step2; do \
 		$(MAKE) signoff-scripts REVISION=$$revision || failed=1; \
 		$(MAKE) views REVISION=$$revision && $(MAKE) check-views REVISION=$$revision || failed=1; \
 	done; \
-	$(MAKE) frn6-signoff-scripts || failed=1; \
-	$(MAKE) frn6-views && $(MAKE) frn6-check-views || failed=1; \
+	for level in frn6 frn6_eco; do \
+		$(MAKE) $$level-signoff-scripts || failed=1; \
+		$(MAKE) $$level-views && $(MAKE) $$level-check-views || failed=1; \
+	done; \
 	for name in $(SIGNOFF_NAMES); do \
 		echo "$$name: $$(tail -1 $(SIGNOFF_OUT)/$$name.log)"; test "$$(cat $(SIGNOFF_OUT)/$$name.status)" = 0 || failed=1; \
 	done; \
@@ -241,13 +247,12 @@ signoff-step2: step2
 	$(MAKE) signoff-scripts REVISION=step2; scripts=$$?; exit $$(( $$(cat $(SIGNOFF_OUT)/frn_eco.status) || scripts ))
 
 # Release runs of every level on the layouts as they stand, into build/signoff/NAME.release. They
-# rebuild nothing, so they may start once make signoff has written the three layouts.
+# rebuild nothing, so they may start once make signoff has written the four layouts.
 signoff-release:
-	@for file in $(BUILD)/final.gds $(STEP2)/flow/final.gds $(FRN6)/flow/final.gds; do \
+	@for file in $(BUILD)/final.gds $(STEP2)/flow/final.gds $(FRN6)/flow/final.gds $(FRN6_ECO)/flow/final.gds; do \
 		test -f $$file || { echo "no layout $$file"; exit 1; }; \
 	done
-	{ $(call signoff_run,frn,.release,--release); } & { $(call signoff_run,frn_eco,.release,--release); } & \
-		{ $(call signoff_run,frn6,.release,--release); } & wait
+	$(call signoff_all,.release,--release)
 	@failed=0; for name in $(SIGNOFF_NAMES); do \
 		echo "$$name release: $$(tail -1 $(SIGNOFF_OUT)/$$name.release.log)"; \
 		test "$$(cat $(SIGNOFF_OUT)/$$name.release.status)" = 0 || failed=1; \

@@ -68,7 +68,7 @@ floorplan: $(BUILD)/floorplan.odb
 
 # placement, scan stitching and the placed checks
 $(BUILD)/place.stamp: $(BUILD)/floorplan.odb FORCE
-	$(call stamp,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl,)
+	$(call stamp,$(BUILD)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl,)
 
 $(BUILD)/placed.def: $(BUILD)/place.stamp
 	$(LAYOUT_ENV) $(LAYOUT) -log $(BUILD)/place.log flow/place.tcl > /dev/null \

@@ -11,6 +11,32 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram_views/lef/$sram_2p.lef
 read_lef $sram_views/lef/$sram_1p.lef
 
+# routed layout with the spare islands marked and numbered; only the GUI (started with -gui) can
+# highlight and label
+if {[info exists ::env(IMAGE_SPARES)]} {
+    read_def $build/final.def
+    foreach group {Nets/* Instances/Physical/*} { gui::set_display_controls $group visible false }
+    select -type Inst -name spare_* -highlight 3
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set islands {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_} [$inst getName] -> island]} { dict lappend islands $island [$inst getBBox] }
+    }
+    # numbers beside each island, on its west side near the east edge
+    dict for {island boxes} $islands {
+        set east [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] > 0.9 * [$die xMax]}]
+        set x [expr {$east ? [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] : [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]}]
+        set y [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+        add_label -position [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -anchor [expr {$east ? "bottom right" : "bottom left"}] -color yellow -size 14 $island
+    }
+    save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] -width 1100 \
+        $images/spares.png
+    exit
+}
+
 # routed layout, in full and small for the README
 if {[info exists ::env(IMAGE_STAGE)] && $::env(IMAGE_STAGE) eq "final"} {
     read_def $build/final.def

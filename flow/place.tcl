@@ -14,6 +14,33 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # global placement, timing-driven, ideal clocks
 global_placement -timing_driven -density $place_density -random_seed 1
 
+source [file dirname [info script]]/spares.tcl
+
+# Each version tie pair's unloaded cell goes beside the loaded one, so that metal alone can swap them.
+if {$version_tie_pairs ne ""} {
+    set pairs {}
+    foreach inst [$block getInsts] {
+        if {[regexp $version_tie_pairs [$inst getName] -> pair]} { dict lappend pairs $pair $inst }
+    }
+    if {![dict size $pairs]} { error "place: no version tie pair matches $version_tie_pairs" }
+    dict for {pair cells} $pairs {
+        set loaded {}
+        set unloaded {}
+        foreach inst $cells {
+            set net NULL
+            foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set net [$iterm getNet] } }
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} { lappend loaded $inst; set bit $net } else { lappend unloaded $inst }
+        }
+        if {[llength $loaded] != 1 || [llength $unloaded] != 1} { error "place: $pair is not one loaded and one unloaded tie" }
+        lassign [$loaded getLocation] x y
+        $unloaded setLocation [expr {$x + [[$loaded getMaster] getWidth]}] $y
+        $unloaded setOrient [$loaded getOrient]
+        foreach inst $cells { set_dont_touch [get_cells [$inst getName]] }
+        set_dont_touch [get_nets [$bit getName]]
+    }
+    puts "place: [dict size $pairs] version tie pairs side by side"
+}
+
 source [file dirname [info script]]/scan_stitch.tcl
 
 # A buffer at every port. buffer_ports leaves out inputs under case analysis, so the scan enable and

@@ -89,6 +89,23 @@ set port_buffer sg13g2_buf_4
 set delay_port_buffers {}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
 
+# spare cells (flow/spares.tcl); no kinds, no spares
+# kinds of every island: name, master and count
+set spare_kinds {}
+# scan flip-flops of every island, and of the islands nearest a clock's own registers alone: name and clock port
+set spare_flops {}
+set spare_local_flops {}
+# the plain flip-flop whose scan twin the spares are
+set spare_flop_master ""
+# registers of the logic where late changes land, as patterns on instance names, and the distance (um)
+# within which each should find an island
+set spare_modules {}
+set spare_control_reach 0.0
+# every logic cell should lie within this distance (um) of an island
+set spare_reach 0.0
+# version tie pairs: a pattern on instance names that captures the pair's name; empty: none
+set version_tie_pairs ""
+
 # clock tree
 # Every leaf takes at most six sinks rather than the eight that the fanout limit allows, so a
 # flip-flop added by an ECO can join any leaf.

@@ -42,3 +42,15 @@ signoff-frn6:
 	$(MAKE) frn6-signoff-scripts || failed=1; \
 	$(MAKE) frn6-views && $(MAKE) frn6-check-views || failed=1; \
 	exit $$(( $$(cat $(SIGNOFF_OUT)/frn6.status) || failed ))
+
+# spare islands, scan chains, clock sinks and version tie pairs of the routed layout, and a picture of
+# the islands (make frn6-spare-figures)
+.PHONY: spare-figures
+spare-figures: $(BUILD)/final.gds
+	FIGURES_DB=$(BUILD)/final.odb FLOW_LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(LAYOUT) -log $(BUILD)/spare_figures.log \
+		scripts/spare_figures.tcl > /dev/null
+	grep -E '^(spares|version):' $(BUILD)/spare_figures.log
+	mkdir -p $(BUILD)/images
+	FLOW_BUILD=$(BUILD) IMAGE_DIR=$(BUILD)/images IMAGE_SPARES=1 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_init -no_splash -threads $(THREADS) -log $(BUILD)/images_spares.log flow/images.tcl > /dev/null
+	ls $(BUILD)/images/spares.png

@@ -27,6 +27,44 @@ set west_pin_layers {Metal3 Metal5}
 set delay_port_buffers {{lane_ax[*]} sg13g2_dlygate4sd1_1 {lane_ay[*]} sg13g2_dlygate4sd1_1
     {lane_az[*]} sg13g2_dlygate4sd1_1 {lane_pot[*]} sg13g2_dlygate4sd1_1}
 
+# spare cells
+# Gate kinds as in the control registers' input cones of the synthesized netlist, where a22oi,
+# inverters, nand2 and o21ai lead. Control registers find an island within 150 um, closer than the
+# 200 um of the rest of the logic, since late changes land there.
+set spare_kinds {
+    nand2 sg13g2_nand2_1 1
+    nor2 sg13g2_nor2_1 1
+    and2 sg13g2_and2_1 1
+    or2 sg13g2_or2_1 1
+    xor2 sg13g2_xor2_1 1
+    xnor2 sg13g2_xnor2_1 1
+    nand2b sg13g2_nand2b_1 1
+    nor2b sg13g2_nor2b_1 1
+    a21oi sg13g2_a21oi_1 1
+    o21ai sg13g2_o21ai_1 1
+    a22oi sg13g2_a22oi_1 1
+    mux2 sg13g2_mux2_1 1
+    inv sg13g2_inv_1 1
+    buf1 sg13g2_buf_1 1
+    buf2 sg13g2_buf_2 1
+    diode sg13g2_antennanp 1
+}
+set spare_flops {dff_clk clk}
+set spare_local_flops {dff_apb apb_pclk}
+set spare_flop_master sg13g2_dfrbpq_1
+set spare_modules {
+    {^u_regs\.}
+    {^u_merge\.}
+    {^u_lane_ctrl\.}
+    {^u_retry\.}
+    {^u_uplink\.(?!u_buffer)}
+    {^u_expo\.(?!g_capture|u_bank)}
+    {^u_fifo_\w+\.(read_pointer|write_pointer|count|full|not_empty|pop_delayed|link_credit|g_link\W+issued)}
+}
+set spare_control_reach 150.0
+set spare_reach 200.0
+set version_tie_pairs {^(u_regs\.g_version\W+\d+\W+u_bit)\.u_(high|low)$}
+
 # clock tree
 # Buffers and inverters, named to the tree builder: left to pick, it kept route_frn6_03's tree to
 # buffers alone (CTS-0934, CTS-0946), for 1.95 ns of latency at the slow corner where a tree of both

@@ -17,9 +17,28 @@ set clock_nets_mend 0
 source [file dirname [info script]]/clock_nets.tcl
 
 # fill
-filler_placement $fill_cells
+filler_placement [concat $decap_cells $fill_cells]
 global_connect
 check_placement -verbose
+
+# decap count and area
+if {[llength $decap_cells]} {
+    set micron [$block getDbUnitsPerMicron]
+    set decap_count [dict create]
+    set decap_area 0.0
+    set fill_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE_SPACER"} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+        set fill_area [expr {$fill_area + $area}]
+        if {[$master getName] in $decap_cells} {
+            dict incr decap_count [$master getName]
+            set decap_area [expr {$decap_area + $area}]
+        }
+    }
+    puts [format "finish: decap cells %s, %.0f of %.0f um2 of fill" $decap_count $decap_area $fill_area]
+}
 
 # checks of the routed design
 detailed_route -check_only -output_drc $build/final_drc.rpt

@@ -154,7 +154,9 @@ set cut_resistances_from_lef 0
 set clock_layers Metal3-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
-# plain fill only: the decap cells break the Metal1 spacing rule M1.b
+# fill
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+# decap cells that the fill places ahead of the plain fill cells, none by default
+set decap_cells {}
 # first stages of frn_sync and frn_reset_sync, which must not end a chain
 set synchronizer_first_stage {(^|\.)stage1(\$|$)}

@@ -80,3 +80,8 @@ set hold_margin 0.02
 set sram_hold_margin 0.1
 set hold_extraction_scale 0.88
 set cut_resistances_from_lef 1
+
+# fill
+# The decap cells take every gap of the fill that they fit. Beside every neighbour and routed via
+# the kit's Metal1 rules pass (fill_frn6_01), so they need not go in before routing.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}

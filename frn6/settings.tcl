@@ -22,10 +22,12 @@ set west_pin_layers {Metal3 Metal5}
 
 # Each lane data input's port buffer is a delay cell. The inputs' minimum delay of 0 ns counts from
 # the mean clock arrival, and the aligners' leaves arrive 65 to 77 ps after it at the fast corner, so
-# with a plain buffer 757 of these ports also took a hold cell (route_frn6_04); the delay cell does
-# both jobs (the trial after release 2.1: 745 hold cells in place of 1,354, setup unchanged).
-set delay_port_buffers {{lane_ax[*]} sg13g2_dlygate4sd1_1 {lane_ay[*]} sg13g2_dlygate4sd1_1
-    {lane_az[*]} sg13g2_dlygate4sd1_1 {lane_pot[*]} sg13g2_dlygate4sd1_1}
+# with a plain buffer 757 of these ports also took a hold cell (route_frn6_04). The shortest delay
+# cell left them within a few picoseconds of the hold margin, where the tree of the spare-cell layout
+# put 1,067 of them below it again; the next one keeps them clear (route_frn6_06). These paths have
+# over 4 ns of setup slack.
+set delay_port_buffers {{lane_ax[*]} sg13g2_dlygate4sd2_1 {lane_ay[*]} sg13g2_dlygate4sd2_1
+    {lane_az[*]} sg13g2_dlygate4sd2_1 {lane_pot[*]} sg13g2_dlygate4sd2_1}
 
 # spare cells
 # Gate kinds as in the control registers' input cones of the synthesized netlist, where a22oi,

@@ -62,12 +62,21 @@ proc reconnect {name pin net} {
         error "$::eco: $name/$pin drives an existing net; only spare outputs may be connected"
     }
     mark_changed $old
+    # Spare cells and tie pairs are kept from repair; the edit lifts that for the moment of the change.
+    set inst [find_inst $name]
+    set kept {}
+    foreach object [list $inst $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} { $object setDoNotTouch 0; lappend kept $object }
+    }
     if {$old ne "NULL"} { $iterm disconnect }
     $iterm connect $net
+    foreach object $kept { $object setDoNotTouch 1 }
     mark_changed $net
     lappend ::reconnections [list $name $pin [expr {$old eq "NULL" ? "-" : [$old getName]}] [$net getName]]
 }
 
+set_routing_layers -signal $metal_eco_layers -clock $metal_eco_layers
+global_route -start_incremental
 set reconnections {}
 source $::env(ECO_PATCH)
 puts "$eco: [llength $reconnections] pins reconnected, [dict size $changed_nets] nets changed"
@@ -97,17 +106,45 @@ proc wire_layers {wire} {
     return $counts
 }
 
-# The changed nets lose their wires. A wire on a held layer is reported, since its mask then changes.
+# Shapes of a wire on the held layers, for the comparison after routing
+proc held_shapes {wire} {
+    set shapes {}
+    set iterator [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getType] eq "CUT" && [$layer getName] in $::held_layers} {
+                    lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+                }
+            }
+        } elseif {[[$shape getTechLayer] getName] in $::held_layers} {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    odb::delete_dbWireShapeItr $iterator
+    odb::delete_dbShape $shape
+    return [lsort -unique $shapes]
+}
+
+# The changed nets lose their wires and are routed anew on the lower layers. A net whose old wire
+# reached a held layer is named, since that mask then loses its shapes.
 set held_layers $metal_eco_held_layers
 set old_layers {}
+set old_held {}
 foreach name [dict keys $changed_nets] {
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set layers [wire_layers $wire]
-    dict set old_layers $name $layers
-    foreach layer [dict keys $layers] {
-        if {$layer in $held_layers} { puts "$eco: $name had [dict get $layers $layer] shapes on held layer $layer" }
+    dict set old_layers $name [wire_layers $wire]
+    set held_before [held_shapes $wire]
+    if {[llength $held_before]} {
+        dict set old_held $name $held_before
+        puts "$eco: $name loses [llength $held_before] shapes on held layers: [lsort -unique [lmap shape $held_before { lindex $shape [expr {[lindex $shape 0] eq "via" ? 1 : 0}] }]]"
     }
     odb::dbWire_destroy $wire
 }
@@ -155,12 +192,12 @@ proc release_wires {held} {
 # route the changed nets on the lower layers alone
 set held [hold_wires]
 puts "$eco: [llength $held] nets held"
-set_routing_layers -signal $metal_eco_layers -clock $metal_eco_layers
-global_route -allow_congestion -verbose
+global_route -end_incremental -allow_congestion -verbose
 detailed_route -output_drc $build/eco_route_drc.rpt -verbose 1
 release_wires $held
 
 # Wires of the changed nets by layer, before and after
+set held_changes 0
 set wire_report [open $build/$eco.wires w]
 puts $wire_report [format "%-48s %-34s %s" net before after]
 foreach name [lsort [dict keys $changed_nets]] {
@@ -169,8 +206,9 @@ foreach name [lsort [dict keys $changed_nets]] {
     set wire [$net getWire]
     set after [expr {$wire eq "NULL" ? {} : [wire_layers $wire]}]
     puts $wire_report [format "%-48s %-34s %s" $name $before $after]
-    dict for {layer count} $after {
-        if {$layer in $held_layers} { puts "$eco: $name took $count shapes on held layer $layer" }
+    if {$wire ne "NULL" && [llength [held_shapes $wire]]} {
+        puts "$eco: $name took [llength [held_shapes $wire]] shapes on held layers"
+        incr held_changes
     }
 }
 close $wire_report
@@ -223,6 +261,6 @@ stream_gds $build/final.gds $platform/sg13g2.lyt [list \
     $sram_views/gds/$sram_2p.gds \
     $sram_views/gds/$sram_1p.gds]
 puts "$eco: final.def, final.v, final.spef and final.gds written"
-if {$drc_count || $antenna_count || $margin_misses} {
-    error "$eco: $drc_count routing violations, $antenna_count antenna violations, $margin_misses nets past the margins"
+if {$drc_count || $antenna_count || $margin_misses || $held_changes} {
+    error "$eco: $drc_count routing violations, $antenna_count antenna violations, $margin_misses nets past the margins, $held_changes nets routed on held layers"
 }

@@ -2,7 +2,9 @@
 source [file join [file dirname [info script]] .. frn6 settings.tcl]
 
 # metal-only ECO
-# The changed nets route on Metal2 and Metal3, with Metal1 for pin access. Every wire and via from
-# Via3 up stays as in frn6, so those masks are reused.
-set metal_eco_layers Metal2-Metal3
+# The changed nets route on Metal1 to Metal3: with every other wire held, two of the new pins (a spare
+# OR gate's output and a version tie) had no way up to Metal2 but along Metal1. The stage aims to
+# keep every wire and via from Via3 up as in frn6, reports each changed net whose old wire reached
+# those layers, and fails if a new wire takes one.
+set metal_eco_layers Metal1-Metal3
 set metal_eco_held_layers {Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1}

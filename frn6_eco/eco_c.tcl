@@ -1,0 +1,32 @@
+# ECO C on the routed frn6 database: pin reconnections at spare island 42 and at version bit 0
+# Written from frn6_eco/clear_tree.tcl on frn6's final.odb. The clear is remap9987 (nand3 of the
+# control word's valid flag, bit 7 and bit 1) on net6273; its buffer tree feeds the four counters
+# and, through fanout9834, rebuffer3708 and rebuffer6549, the sticky bits.
+
+# counters' clear: not (valid and command and (CLEAR or CLEAR_COUNTS))
+set command [new_net eco_c_command]
+set clear_either [new_net eco_c_clear_either]
+set clear_counts [new_net eco_c_clear_counts_n]
+reconnect spare_42_and2_0 A [net_of {u_regs.u_control_cdc.destination_valid$_DFF_PP0_} Q]
+reconnect spare_42_and2_0 B [net_of {u_regs.u_control_cdc.destination_data[7]$_DFF_PP0_} Q]
+reconnect spare_42_and2_0 X $command
+reconnect spare_42_or2_0 A [net_of {u_regs.u_control_cdc.destination_data[1]$_DFF_PP0_} Q]
+reconnect spare_42_or2_0 B [net_of {u_regs.u_control_cdc.destination_data[2]$_DFF_PP0_} Q]
+reconnect spare_42_or2_0 X $clear_either
+reconnect spare_42_nand2_0 A $command
+reconnect spare_42_nand2_0 B $clear_either
+reconnect spare_42_nand2_0 Y $clear_counts
+
+# The counters' branches of the clear tree move to the new term. Branches that also reach a sticky
+# bit stay on the old nets, which then feed the sticky bits alone.
+foreach {cell pin} {
+    _34993_ A remap9716 A
+    _64365_ B _34501_ A _64458_ A2
+    rebuffer3713 A _34511_ A _64335_ A _64330_ A _34500_ A _64339_ A1 _34508_ A
+    rebuffer3710 A
+} {
+    reconnect $cell $pin $clear_counts
+}
+
+# INFO version 3: bit 0 from its tie-high
+reconnect _33257_ A2 [net_of {u_regs.g_version[0].u_bit.u_high} L_HI]

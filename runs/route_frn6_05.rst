@@ -178,8 +178,7 @@ Hold cells
 
 ``make frn6-hold-cells`` (3 threads, this layout's stage DEFs with the parasitics of the sign-off
 run above) counts 537 cells from the clock tree stage and 208 at global route, and none in the
-routed repair. 552 of the 745 stand in front of SRAM inputs (``make frn6-clock-figures``), which
-keep the plan's 0.1 ns. By endpoint class, functional mode:
+routed repair. By endpoint class, functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +207,14 @@ keep the plan's 0.1 ns. By endpoint class, functional mode:
      - 37
      - 23
      - 20 (10)
+
+This record first gave two counts of cells at SRAM inputs, 579 in the table and 552 in the text
+(from ``make frn6-clock-figures``). They count different things. The table classes a cell by the endpoint of the worst
+hold path through it on sign-off's parasitics: 579 cells end at an SRAM input, which keeps the
+plan's 0.1 ns. The clock figures class a cell by its fanout, following buffers and delay cells
+alone: 552 cells reach an SRAM pin that way. The other 27 reach the SRAM through a logic gate, for
+example ``hold9978`` into ``_33414_`` (an inverter) into ``A_DIN[2]`` of bank 0. Every one of the
+552 is among the 579.
 
 113 of the 137 port-input cells sit on lane inputs (92 on ``lane_ay``, 14 on ``lane_az``, 7 on
 ``lane_pot``), the rest on ``host_wdata``, ``host_addr`` and ``up_credit``. All went in at global

@@ -950,3 +950,60 @@ answers each.
 #. About a third more power through the same grid. ``step1`` drops
    0.047% of the supply.
 #. Scan chains of about 1,100 flip-flops, against 904 in ``step1``.
+
+Spare cells and the metal revision
+----------------------------------
+
+``frn6`` is the first level that goes to tapeout, so its base layers carry what a late change needs
+to ship in metal masks alone: spare cells, a version field that metal can change, and decoupling
+fill. ``frn6_eco`` is the first such change, ECO C (interface, Counter clear in metal), cut from
+the routed ``frn6`` database by a scripted stage. ``step1`` and ``step2`` still rebuild byte for
+byte, since every new setting is empty for the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - plan
+   * - spare islands
+     - about 1% of the cells in islands of about 16 cells (flow/spares.tcl, after global placement
+       and ahead of scan stitching). Each island holds one of each gate kind that the control,
+       register and merge logic uses: nand2, nor2, and2, or2, xor2, xnor2, nand2b, nor2b, a21oi,
+       o21ai, a22oi (the most used gate of that logic), mux2, an inverter, buffers of drive 1 and
+       2, an antenna diode and a scan flip-flop with asynchronous reset on ``clk``. The two
+       islands nearest the APB registers also hold an ``apb_pclk`` flip-flop. Islands are placed
+       so that every control register lies within 150 um of one and every other cell and port
+       within 200 um, at global placement
+   * - spare inputs
+     - tied by tie cells inside the island, at most 8 inputs a tie (the fanout limit). A spare
+       flip-flop is clocked from the ungated clock net before the tree is built, so it lands on an
+       ungated leaf, takes its domain's synchronized reset, and is stitched into the chains like
+       any other. Its data input is held by its own output, because a tie on it leaves an
+       unconstrained endpoint that stops the flow
+   * - version field
+     - ``INFO[15:8]`` comes from eight ``frn_tie_pair`` wrappers in ``frn6``'s RTL, each a kept
+       tie-high and tie-low. The flow places the unloaded cell of each pair against the loaded one
+       and keeps both from repair, which otherwise removed five of the tie-low cells
+   * - decoupling fill
+     - ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every gap of the fill that they fit, with
+       plain fill in the rest (run record fill_frn6_01)
+   * - ECO C
+     - a planned patch of pin reconnections (frn6_eco/eco_c.tcl), written from the clear tree
+       that frn6_eco/clear_tree.tcl reports on the routed netlist. Three spares form the
+       counters' clear from the control word, the counters' branches of the existing clear tree
+       move to it, and the sticky bits keep the old net. Version bit 0 moves to its tie-high
+   * - metal-only stage
+     - flow/eco_metal.tcl: apply the patch, hold every other net's wire as special wires, route
+       the changed nets alone on Metal1 to Metal3, then check that no cell changed, routing,
+       antennas, and that each changed net keeps 15% of its capacitance limit and 10% of its
+       slew limit in hand. The patched netlist is proved equal to ``frn6``'s RTL with ECO C's
+       patch
+   * - held layers
+     - the plan holds Via3 and everything above; sign-off's frozen check holds what the stage
+       truly kept (Via4 and above, run record eco_frn6_01)
+
+The clear that ECO C splits reaches 68 loads, 64 counter bits and four clock gate enables, through
+76 gates and a tree of 12 buffers and an inverter that the flow built. Rather than a new buffer tree, the new term drives
+the counters' existing branches: thirteen pins move, and the tree's three mixed buffers keep
+feeding the sticky bits.

@@ -197,6 +197,9 @@ detailed_route -output_drc $build/eco_route_drc.rpt -verbose 1
 release_wires $held
 
 # Wires of the changed nets by layer, before and after
+set net_list [open $build/$eco.nets w]
+puts $net_list [join [lsort [dict keys $changed_nets]] \n]
+close $net_list
 set held_changes 0
 set wire_report [open $build/$eco.wires w]
 puts $wire_report [format "%-48s %-34s %s" net before after]
@@ -223,7 +226,7 @@ set antenna_count [check_antennas -report_file $build/final_antenna.rpt]
 puts "$eco: $drc_count routing violations, $antenna_count antenna violations"
 
 # Electrical margins of the changed nets at the slow corner: the flow's repair keeps cap_margin and
-# slew_margin in hand, and so must the patch, which has no buffer to add.
+# slew_margin in hand, and so must the patch, which has no buffer to add; and the fanout limit.
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 set margin_misses 0
 foreach name [lsort [dict keys $changed_nets]] {
@@ -243,9 +246,10 @@ foreach name [lsort [dict keys $changed_nets]] {
             if {$kind eq "slew"} { set slew_share [expr {max($slew_share, $value / $limit)}] }
         }
     }
-    set over [expr {$cap_share > 1.0 - $cap_margin / 100.0 || $slew_share > 1.0 - $slew_margin / 100.0}]
-    puts [format "%s: %s at %.1f %% of its capacitance limit and %.1f %% of its slew limit%s" $eco $name \
-        [expr {$cap_share * 100}] [expr {$slew_share * 100}] [expr {$over ? ", past the margin" : ""}]]
+    set loads [expr {[llength [[$block findNet $name] getITerms]] - 1}]
+    set over [expr {$cap_share > 1.0 - $cap_margin / 100.0 || $slew_share > 1.0 - $slew_margin / 100.0 || $loads > $max_fanout}]
+    puts [format "%s: %s, %d loads, at %.1f %% of its capacitance limit and %.1f %% of its slew limit%s" $eco $name \
+        $loads [expr {$cap_share * 100}] [expr {$slew_share * 100}] [expr {$over ? ", past a limit or margin" : ""}]]
     incr margin_misses $over
 }
 stage_reports final

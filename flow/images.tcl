@@ -37,6 +37,41 @@ if {[info exists ::env(IMAGE_SPARES)]} {
     exit
 }
 
+# Nets that an ECO changed, highlighted alone over the area that their pins span or over IMAGE_AREA
+# (um). Bracket and backslash in a name become single-character wildcards, since select takes a
+# pattern.
+if {[info exists ::env(IMAGE_NETS)]} {
+    read_def $build/final.def
+    gui::set_display_controls "Instances/Physical/*" visible false
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set channel [open $::env(IMAGE_NETS)]
+    set names [lsearch -all -inline -not [split [read $channel] \n] {}]
+    close $channel
+    set area {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "images: no net $name" }
+        select -type Net -name [string map {\\ ? [ ? ] ?} $name] -highlight 0
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[info exists ::env(IMAGE_AREA)]} {
+        set area [list [lmap value $::env(IMAGE_AREA) { expr {round($value * $dbu)} }]]
+    }
+    gui::set_display_controls "Nets/*" visible false
+    set margin [expr {20 * $dbu}]
+    set left [expr {[tcl::mathfunc::min {*}[lmap box $area { lindex $box 0 }]] - $margin}]
+    set bottom [expr {[tcl::mathfunc::min {*}[lmap box $area { lindex $box 1 }]] - $margin}]
+    set right [expr {[tcl::mathfunc::max {*}[lmap box $area { lindex $box 2 }]] + $margin}]
+    set top [expr {[tcl::mathfunc::max {*}[lmap box $area { lindex $box 3 }]] + $margin}]
+    save_image -area [lmap value [list $left $bottom $right $top] { expr {double($value) / $dbu} }] -width 1100 \
+        $images/eco_nets.png
+    exit
+}
+
 # routed layout, in full and small for the README
 if {[info exists ::env(IMAGE_STAGE)] && $::env(IMAGE_STAGE) eq "final"} {
     read_def $build/final.def

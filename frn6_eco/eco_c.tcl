@@ -18,14 +18,20 @@ reconnect spare_42_nand2_0 B $clear_either
 reconnect spare_42_nand2_0 Y $clear_counts
 
 # The counters' branches of the clear tree move to the new term. Branches that also reach a sticky
-# bit stay on the old nets, which then feed the sticky bits alone.
+# bit stay on the old nets, which then feed the sticky bits alone. The thirteen branches are more
+# than the fanout limit of 8, so the island's buf2 drives the six to the west and south.
+set clear_counts_west [new_net eco_c_clear_counts_n_west]
+reconnect spare_42_buf2_0 A $clear_counts
+reconnect spare_42_buf2_0 X $clear_counts_west
 foreach {cell pin} {
-    _34993_ A remap9716 A
-    _64365_ B _34501_ A _64458_ A2
-    rebuffer3713 A _34511_ A _64335_ A _64330_ A _34500_ A _64339_ A1 _34508_ A
-    rebuffer3710 A
+    rebuffer3713 A _34511_ A _64335_ A _34500_ A _64339_ A1 _34508_ A rebuffer3710 A
 } {
     reconnect $cell $pin $clear_counts
+}
+foreach {cell pin} {
+    _34993_ A remap9716 A _64458_ A2 _34501_ A _64365_ B _64330_ A
+} {
+    reconnect $cell $pin $clear_counts_west
 }
 
 # INFO version 3: bit 0 from its tie-high

@@ -64,3 +64,13 @@ FRN6_ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(FRN6)/flow DESIGN_JSON=desi
 	LEVEL_SETTINGS=$(FRN6_SETTINGS) SIGNOFF_CONFIG=frn6_eco REVISION=frn6_eco
 frn6_eco-%: frn6_eco-source
 	$(FRN6_ECO_MAKE) $*
+
+# a picture of the nets that ECO C changed
+.PHONY: frn6_eco-images
+frn6_eco-images: $(FRN6_ECO_FLOW)/final.gds
+	mkdir -p $(FRN6_ECO_FLOW)/images
+	FLOW_BUILD=$(FRN6_ECO_FLOW) IMAGE_DIR=$(FRN6_ECO_FLOW)/images IMAGE_NETS=$(FRN6_ECO_FLOW)/eco_c.nets \
+		IMAGE_AREA="900 1990 1120 2140" \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -threads 2 \
+		-log $(FRN6_ECO_FLOW)/images.log flow/images.tcl > /dev/null
+	ls $(FRN6_ECO_FLOW)/images/eco_nets.png

@@ -14,8 +14,8 @@ gds = "build/frn6_eco/flow/final.gds"
 # What ECO C keeps from the routed frn6 database: every cell and fill cell in its place, the pins and
 # the clock tree, and every wire and via from Via4 up. The plan held Via3 and Metal4 too, but four
 # nets that the patch changes (the control word's bits 1 and 2, the clear net net6273 and net6549)
-# had short Metal4 runs, 5 Metal4 segments and 9 Via3 cuts in all, which their new routes on Metal1
-# to Metal3 no longer need; those two masks lose those shapes and gain none (run record eco_frn6_01).
+# ran 762 um on Metal4 in 5 segments with 9 Via3 cuts; the stage routes changed nets on Metal1 to
+# Metal3 alone, so those two masks lose these shapes and gain none (run record eco_frn6_01).
 [frozen]
 start = "build/frn6/flow/final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]

@@ -510,3 +510,98 @@ is still to come, the row names the run and check that will give it.
        minutes; at commit 292d555 (release 2.1), the same 16 steps in 13
        minutes; at commit 91d2e6e (release 2.2 and its documents), in 11
        minutes
+
+Review of spare cells and the metal revision
+--------------------------------------------
+
+The plan's section on spare cells and the metal-only ECO C (plan, Spare cells and the metal
+revision) was read in the same way, against the statement of work, the interface, the register
+RTL, the ECO stages and sign-off's frozen check. The first four rows are the risks that the plan
+expected (SM1 to SM4), the rest the review's findings (DM1 to DM5). Runs of ``frn6_eco`` are
+described in Force reduction node: verification, Metal revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SM1
+     - ``CMD[2]`` changes the clear of 64 counter bits and four clock gate enables, 68 loads. New
+       buffers for them would need more spares than an island holds.
+     - medium
+     - The new term drives the counters' branches of the existing clear tree (thirteen pins, 76
+       gates behind them); the tree's three mixed buffers keep the sticky bits on the old net.
+       Thirteen pins are over the fanout limit of 8, so the island's ``buf2`` drives six of them.
+     - frn6_eco/clear_tree.tcl on ``frn6``'s routed netlist; run record eco_frn6_01 (worst new
+       net 8 loads at 14% of its capacitance limit); the stage's margin and fanout check, which
+       failed on a first patch with 13 loads on one net, as sign-off's electrical check did
+   * - SM2
+     - Spares far from the register logic give long wires on three layers in a routed block.
+     - medium
+     - Islands are placed within 150 um of every control register at global placement, and ECO C
+       uses island 42, 266 control registers within 150 um, about 130 um from the control word's
+       registers.
+     - run record route_frn6_06 (islands and reach); run record eco_frn6_01 (wire by layer)
+   * - SM3
+     - With Via3 and above held, a changed net must detour round the SRAM column's blockages, and a
+       long new Metal2 run can break the antenna rule, which only a spare diode or a Metal3
+       jumper mends.
+     - medium
+     - Every island holds an antenna diode. The stage routes changed nets on Metal1 to Metal3 and
+       fails on an antenna violation. ECO C's nets stay in the register area north of the banks,
+       so none needed a diode.
+     - the stage's antenna check and sign-off's antenna check on ``frn6_eco``
+   * - SM4
+     - Four sign-off runs side by side would ask for 20 of the machine's 15 cores and more than its
+       47 GB.
+     - medium
+     - ``make signoff`` and ``make signoff-release`` run at most three at once, 5 cores each, and
+       start ``frn6_eco`` when ``frn`` ends.
+     - the Makefile's signoff_all; the log of the release run
+   * - DM1
+     - ECO C made as the second stepping's ECOs were, by copying the changed registers' cones from
+       a new netlist, needs a gate of synthesis' choosing per counter bit and about nine buffers,
+       where two or three islands lie within reach.
+     - serious
+     - The stage applies a planned patch of pin reconnections written from the routed netlist
+       (frn6_eco/eco_c.tcl), proved equal to ``frn6``'s RTL with ECO C's patch. Spares are
+       weighted to the control, register and merge logic, in the kinds that logic uses.
+     - run record eco_frn6_01: 4 spare gates used, no cell added, removed, moved or resized;
+       ``make frn6_eco-equivalence``; ``frn6_eco``'s sign-off run, checks frozen, equiv and
+       gatesim
+   * - DM2
+     - Synthesis folds constants and removes a tie with no load, so the version bits would leave no
+       net to move.
+     - serious
+     - Sixteen tie cells in ``frn6``'s RTL behind ``frn_tie_pair``, kept by synthesis. The flow
+       also places each pair's cells side by side and keeps them from repair: without that, repair
+       removed the tie-low cells of bits 3 to 7 and fed those read gates from one tie.
+     - ``make frn6-spare-figures`` (each tie pair abuts, and each loaded tie drives the INFO read
+       path to ``apb_prdata[8..15]``); ECO C moves bit 0 to its tie-high and the bench's eco_c
+       run reads version 3 at gate level in ``frn6_eco``'s sign-off run
+   * - DM3
+     - A bench and model written with the RTL patch could share its misreading of "counted after
+       the clear".
+     - serious
+     - The interface's rows came first, then the model and bench patch from them by an author who
+       did not write the RTL patch, committed ahead of it.
+     - the eco_c run failed on ``frn6``'s RTL (``BENCH FAIL eco_c: 222 errors``) before the RTL
+       patch landed, and passes on ``frn6_eco``
+   * - DM4
+     - An island of about 30 tied inputs needs enough ties for the fanout limit; held layers leave
+       antenna repair to diodes or jumpers; a net that must use a held layer fails the frozen
+       check; four sign-offs overrun the machine.
+     - lesser
+     - Four ties an island, at most 8 inputs each; a diode in every island; the frozen layers are
+       set from what the stage kept (Via4 and above, since four changed nets lost their Metal4
+       runs); ``make signoff`` schedules the runs.
+     - ``make frn6-spare-figures``; run record eco_frn6_01; SM4
+   * - DM5
+     - ``frn6_eco`` includes the locked limits, which lacked ``frn6``'s outline.
+     - lesser
+     - The outline goal is in the locked limits, and ``signoff/frn6.toml`` no longer carries a copy.
+     - ``signoff lock``; check goals on both levels

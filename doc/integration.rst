@@ -401,6 +401,29 @@ sign-off run, in the same set and form as the base's (section Timing views
 and constraints), with ``make frn6-views`` and checked against the layout
 with ``make frn6-check-views``.
 
+Spare cells and the version field
+---------------------------------
+
+``frn6`` carries 43 islands of spare cells for later changes in metal (plan, Spare cells and the
+metal revision). ``make frn6-spare-figures`` lists each island's place and contents and draws them
+on the layout. Each island holds one each of nand2, nor2, and2, or2, xor2, xnor2, nand2b, nor2b,
+a21oi, o21ai, a22oi, mux2, an inverter, ``sg13g2_buf_1`` and ``sg13g2_buf_2``, an antenna diode
+and a scan flip-flop on ``clk`` (``sg13g2_sdfrbpq_1``), with two tie-high and two tie-low cells
+that hold the gate inputs. Islands 40 and 42, by the APB registers, also hold an ``apb_pclk``
+flip-flop. Instances are named ``spare_ISLAND_KIND_INDEX`` (for example ``spare_42_nand2_0``).
+
+A change that uses them is a list of pin reconnections on the routed database, made by
+flow/eco_metal.tcl as ECO C's is (frn6_eco/eco_c.tcl). A spare gate's input leaves its tie and
+joins the net it needs, and its output joins a new net. A spare flip-flop already sits on an
+ungated leaf of its clock, on its domain's synchronized reset and in a scan chain, with its data
+input held by its own output; using one takes that loop off, and changes no clock wire and no
+chain. The stage holds every other wire, so the chip sees the same abstract.
+
+``INFO[15:8]`` reads the version from eight tie pairs (``u_regs.g_version[N].u_bit``, bit N of
+the version). Each pair is a tie-high and a tie-low cell that abut, and the read logic takes
+the loaded one. A new version moves that load to the other cell of the pair, one short wire in
+Metal1 to Metal3.
+
 Metal revision ``frn6_eco``
 ---------------------------
 

@@ -919,3 +919,78 @@ minutes (commit 3a8a82b), beside one sign-off run, and the same 16 steps in
 13 minutes 27 seconds (commit 292d555, release 2.1), beside the end of
 release 2.1's sign-off runs, and in 11 minutes 18 seconds (commit 91d2e6e,
 release 2.2 and its documents) on an otherwise idle machine.
+
+Metal revision
+--------------
+
+``frn6_eco`` is ``frn6`` with ECO C in metal alone (interface, Counter clear in metal). Its bench is
+``frn6``'s with one more patch, frn6_eco/bench.patch, applied by make after ``frn6``'s patches; the
+locked files stay as they are. The patch was written from the interface's new ``CMD`` and
+``INFO`` rows by an author who did not write the RTL patch, and committed before it.
+
+Reference model and bench
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The register model now decodes ``CMD`` by version (``CLEAR_COUNTS`` acts from version 3), gives the
+counters and sticky bits around a clear, and gives the ``INFO`` word. The bench takes the version
+from the define ``FRN_VERSION`` (2 unless set; design_frn6_eco.json sets 3), so every existing run
+checks version 3 on ``frn6_eco``. The run ``eco_c`` (tb/frn_tb_clear.svh, included in the bench
+class) checks:
+
+* ``INFO`` reads 0x0000_0306;
+* with every counter and every sticky bit set, ``CMD`` 0 and ``CMD`` 0xFFFF_FFF8 change nothing,
+  ``CLEAR_COUNTS`` alone clears the four counters and leaves ``STATUS[8:3]`` at ``111111``, and
+  counting restarts from 0; ``CLEAR_COUNTS`` with ``CLEAR``, and ``CLEAR`` alone, clear both;
+* ``SWAP`` in the same write acts as it does alone;
+* an event of each counter and a sticky-bit event in the core cycle of the clear (73 trials,
+  below);
+* a ``CMD`` write during a core reset ends with ``apb_pslverr`` and no effect, writes sent 0 to 8
+  APB cycles after a core reset or an APB reset are either refused with no effect or act, an APB
+  reset in mid-traffic keeps the counters and sticky bits, and either reset in each APB cycle of a
+  ``CMD`` write leaves the write done or lost, never half done.
+
+The core cycle in which a write acts cannot be seen at the ports, so the same-cycle case is made
+from ports alone. Writes that carry ``SWAP`` mark their cycle by the fall of ``tgt_ready``, which
+comes a fixed number of cycles after the write acts while the block is kept busy. Each write starts
+from an APB edge 0.4 to 1.3 ns before a core edge, which keeps its first four APB edges at least
+0.3 ns from any core edge, so every write takes the same number of core cycles (12 in every
+trial). The trials then release an infinite operand, a raise past 255, a merge that overflows and
+one uplink credit too many at measured cycles round the write. Every counter holds one earlier
+event, so "not cleared" reads differently from "counted after the clear", and two retry posts are
+made in one cycle, so ``RETRY_COUNT`` must read 0 or 2, never 1, in the clear's cycle. Each
+readback must be one of the model's two outcomes, the cycle that splits them must be the same for
+``SWAP`` with ``CLEAR``, with ``CLEAR_COUNTS`` and with all three bits, writes without ``SWAP`` must
+fit the same cycle, and every command must meet each event in that cycle and the one before. This
+shows that ``CLEAR_COUNTS`` acts in the cycle of ``CLEAR`` and keeps that cycle's event as
+``CLEAR`` does. That ``CLEAR`` itself counts the event after the clear rests on the second
+stepping's bench, since the delay from a write to the fall of ``tgt_ready`` is not specified.
+
+On ``frn6``'s RTL, without ECO C (``make bench-frn6_eco-before``), the eco_c run fails with 222
+errors, the first on ``INFO``, then on the clears::
+
+    BENCH FAIL eco_c: 222 errors, first: INFO version is 2
+    CLEAR_COUNTS: INF_NAN_COUNT reads 00000009, expected 00000000
+    counting after CLEAR_COUNTS: INF_NAN_COUNT reads 0000000a, expected 00000001
+    CMD 00000005, event -1 cycles after the write was issued: RETRY_COUNT reads 3, expected 0 (event before the clear) or 2 (counted after it)
+
+The other ten runs fail there too, each only on ``INFO``'s version, since the define asks for 3. With
+``FRN_VERSION`` 2 they pass on ``frn6``'s RTL and eco_c still fails. The bench also caught nine
+wrong variants of a throw-away RTL change that were tried while it was written (the event of the
+clear's cycle dropped, the clear a cycle late, the sticky bits cleared too, two posts counted as
+one, ``MERGE_COUNT`` left out, the clear ignored with ``SWAP``, bit 3 clearing, version 2, refused
+writes reaching the core). With ECO C's RTL patch all 11 runs pass, with coverage and mutants
+(``make ci-frn6_eco-function``, in CI).
+
+Layout
+^^^^^^
+
+The metal-only stage (flow/eco_metal.tcl) proves nothing by itself: the final netlist is proved
+equal to ``frn6``'s RTL with both of ``frn6_eco``'s patches (``make frn6_eco-equivalence``), and
+sign-off's equiv check compares it with the resynthesized RTL of ``frn6_eco``, register by
+register. The stage fails on a changed net over the fanout limit of 8 or past 85% of its
+capacitance or 90% of its slew limit; it did so on the first patch, whose new clear drove 13 pins,
+as sign-off's electrical check did. Sign-off's frozen check compares the final DEF with
+``frn6``'s: base layers, placement, ports, pins, pin order, outline, clock tree, and the wires and
+vias of Via4 and above. The own scripts run on ``frn6_eco`` as on ``frn6`` (``make
+frn6_eco-signoff-scripts``), with the clock wire check against ``frn6``'s layout in place of
+``step1``'s.

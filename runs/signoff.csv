@@ -27,22 +27,44 @@ frn6,bench_lanes,6
 frn6,bench_merge_latency,8
 frn6,bench_reduce_cycles,192
 frn6,bench_reduce_particles,24
-frn6,cell_area_um2,957267
+frn6,cell_area_um2,967868
 frn6,core_area_um2,3.28073e+06
 frn6,die_area_um2,3.43841e+06
 frn6,excepted_endpoints,222
 frn6,exceptions,10
-frn6,hold_slack_ns,0.070167
+frn6,hold_slack_ns,0.088239
 frn6,interaction_rate_mps,690.052
 frn6,lane_rate,1
 frn6,max_delays_ns,8.695
 frn6,period_ns,8.695
-frn6,power_mw,39.5143
+frn6,power_mw,39.7403
 frn6,reduction_cycles_per_particle,8
-frn6,setup_slack_ns,1.37717
-frn6,synth_cells,41330
-frn6,timed_endpoints,54064
-frn6,wire_length_um,2.95303e+06
+frn6,setup_slack_ns,1.34613
+frn6,synth_cells,41358
+frn6,timed_endpoints,54334
+frn6,wire_length_um,2.98208e+06
+frn6_eco,bench_cycles,688
+frn6_eco,bench_interactions,4128
+frn6_eco,bench_lanes,6
+frn6_eco,bench_merge_latency,8
+frn6_eco,bench_reduce_cycles,192
+frn6_eco,bench_reduce_particles,24
+frn6_eco,cell_area_um2,967868
+frn6_eco,core_area_um2,3.28073e+06
+frn6_eco,die_area_um2,3.43841e+06
+frn6_eco,excepted_endpoints,222
+frn6_eco,exceptions,10
+frn6_eco,hold_slack_ns,0.088239
+frn6_eco,interaction_rate_mps,690.052
+frn6_eco,lane_rate,1
+frn6_eco,max_delays_ns,8.695
+frn6_eco,period_ns,8.695
+frn6_eco,power_mw,39.7405
+frn6_eco,reduction_cycles_per_particle,8
+frn6_eco,setup_slack_ns,1.34595
+frn6_eco,synth_cells,41380
+frn6_eco,timed_endpoints,54334
+frn6_eco,wire_length_um,2.98274e+06
 frn_eco,bench_cycles,813
 frn_eco,bench_interactions,3252
 frn_eco,bench_lanes,4

@@ -85,7 +85,8 @@ FORMAL_RTL = $(shell tclsh flow/design_files.tcl $(FORMAL_SOURCE)design.json | a
 # $(call idle_readers,FILES,LOG)
 define idle_readers
 $(YOSYS) -q -l $(2) -p "read_verilog -formal -sv $(FORMAL_SOURCE)tests/formal/macros_free.sv; \
-	read_slang $(1) $(FORMAL_SOURCE)tests/scan/sg13g2_slgcp_1.v --top frn --ignore-assertions --ignore-timing; \
+	read_slang $(1) $(FORMAL_SOURCE)tests/scan/sg13g2_slgcp_1.v $(FORMAL_SOURCE)tests/formal/sg13g2_tiehi.v \
+		$(FORMAL_SOURCE)tests/formal/sg13g2_tielo.v --top frn --ignore-assertions --ignore-timing; \
 	script $(FORMAL_SOURCE)tests/formal/idle_readers.ys" > /dev/null 2>&1
 endef
 

@@ -521,28 +521,30 @@ read_spef $views/frn_$corner.spef
 sta::set_path_divider /
 
 # Every driver that the SPEF leaves out must drive a net without wires in the layout (an unread input,
-# an open SRAM output), or else the SPEF is of another layout.
+# an open SRAM output) or no net at all (a spare cell's output), or else the SPEF is of another layout.
 set block [ord::get_db_block]
 sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set routed_open {}
 set unannotated 0
+set unconnected 0
 foreach line [split $text \n] {
     if {![regexp {^ (\S+)$} $line -> name]} continue
-    set bterm [$block findBTerm $name]
-    if {$bterm ne "NULL"} {
-        set net [$bterm getNet]
-    } else {
-        set iterm [$block findITerm $name]
-        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    }
-    if {$net eq "NULL" || [$net getWire] ne "NULL"} { lappend routed_open $name }
     incr unannotated
+    set bterm [$block findBTerm $name]
+    set iterm [expr {$bterm eq "NULL" ? [$block findITerm $name] : "NULL"}]
+    if {$bterm eq "NULL" && $iterm eq "NULL"} { lappend routed_open $name; continue }
+    set net [expr {$bterm ne "NULL" ? [$bterm getNet] : [$iterm getNet]}]
+    if {$net eq "NULL"} {
+        if {$iterm eq "NULL"} { lappend routed_open $name } else { incr unconnected }
+        continue
+    }
+    if {[$net getWire] ne "NULL"} { lappend routed_open $name }
 }
 if {[llength $routed_open]} {
     fail "$corner: frn_$corner.spef leaves out [llength $routed_open] routed drivers, such as [lrange $routed_open 0 4]"
     finish
 }
-puts "ok parasitics $corner: every routed net of the layout is in frn_$corner.spef ($unannotated drivers of unrouted nets are not)"
+puts "ok parasitics $corner: every routed net of the layout is in frn_$corner.spef ($unannotated drivers of unrouted nets are not, $unconnected of them outputs on no net)"
 
 boundary_constraints
 

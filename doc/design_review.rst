@@ -509,7 +509,9 @@ is still to come, the row names the run and check that will give it.
        steps with ``frn6``'s mutant proofs and floorplan fault cases, in 15
        minutes; at commit 292d555 (release 2.1), the same 16 steps in 13
        minutes; at commit 91d2e6e (release 2.2 and its documents), in 11
-       minutes
+       minutes; at commit 7434d7f, 17 steps with ``frn6_eco``'s function
+       checks, in 15 minutes 25 seconds beside the own scripts of two
+       layouts
 
 Review of spare cells and the metal revision
 --------------------------------------------

@@ -378,13 +378,14 @@ changes nothing that the chip routes over.
    * - north pins
      - 101 on Metal4, APB and test ports
    * - scan
-     - eight chains, seven of 1,100 flip-flops and one of 1,095, with one
-       lockup latch
+     - eight chains of 1,105 flip-flops (45 spare flip-flops among them),
+       with one lockup latch
    * - clock insertion delay
-     - mean arrival at the port registers, from the clock port, in release
-       2.2's sign-off run (route_frn6_05): ``clk`` 1.476 ns at the slow
-       corner, 0.950 ns at typical and 0.659 ns at fast; ``apb_pclk``
-       0.655, 0.415 and 0.279 ns. The timing views carry the same latency
+     - mean arrival at the port registers, from the clock port, in the
+       sign-off run of route_frn6_06: ``clk`` 1.366 ns at the slow corner,
+       0.880 ns at typical and 0.608 ns at fast; ``apb_pclk`` 0.671, 0.428
+       and 0.290 ns (release 2.2, route_frn6_05: ``clk`` 1.476, 0.950 and
+       0.659 ns). The timing views carry the same latency
        (their check compares it with the layout at each corner). A chip
        that balances its own tree against ``frn6`` must allow for these
        figures.

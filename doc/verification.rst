@@ -881,6 +881,12 @@ of a limit, no density window was over its maximum, and the floorplan and
 keep-out targets held. The hand-off views matched the layout within +3.5 ps
 at every corner (route_frn6_04: +4.2 ps), against the plan's bound of 10 ps.
 
+route_frn6_06, the layout with spare cells, version tie pairs and decap fill, passed sign-off in
+the working build of commit 35e06f0 (30 checks, its seven planted faults caught; the late uplink
+register is no longer planted, since it tested sign-off's own clocks check), and its own scripts
+and views' check passed (views within +1.9 ps). Its gatesim ran the ten runs on both netlists
+with the spare cells in place.
+
 The flow's hold is set against sign-off's by ``make frn6-hold-gap``
 (scripts/hold_gap.tcl, scripts/hold_gap_compare.tcl). It is a measurement
 and judges nothing. It extracts the layout as the routed hold repair does and
@@ -891,7 +897,10 @@ either table cannot be read, and when an endpoint of the flow has no
 sign-off slack; each of the three was tried once with such an input. On
 route_frn6_03, the tree trial and route_frn6_04 the largest gap was 11.1 ps
 at an SRAM input and 6.0 ps elsewhere (run record route_frn6_04), and on
-route_frn6_05 9.5 ps and 6.2 ps (run record route_frn6_05).
+route_frn6_05 9.5 ps and 6.2 ps (run record route_frn6_05). On route_frn6_06 the
+largest gap is 21.3 ps at an SRAM input, 21.6 ps on a child link's data input from its port and
+9.3 ps at a scan input, so the port inputs now use more of their 0.02 ns than before (run record
+route_frn6_06).
 
 CI
 ^^
@@ -918,7 +927,14 @@ while three sign-off runs shared the machine, its 16 steps in 15
 minutes (commit 3a8a82b), beside one sign-off run, and the same 16 steps in
 13 minutes 27 seconds (commit 292d555, release 2.1), beside the end of
 release 2.1's sign-off runs, and in 11 minutes 18 seconds (commit 91d2e6e,
-release 2.2 and its documents) on an otherwise idle machine.
+release 2.2 and its documents) on an otherwise idle machine. With
+``frn6_eco``'s lock, design, bench, coverage and mutants checks added
+(``make ci-frn6_eco-function``), its 17 steps passed in 15 minutes 25
+seconds (commit 7434d7f), beside the own scripts of two layouts. An
+earlier clone of commit d683997 failed one step, ``frn6``'s mutant
+proofs, whose read of the RTL did not know the new tie pair wrapper; the
+version patch now lists it and the proof reads models of the two tie
+cells.
 
 Metal revision
 --------------

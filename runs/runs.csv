@@ -15,3 +15,6 @@ route_frn6_02,2026-12-25,a77ae0e,signoff,1.341,0.00,0.075,0,0,960505,52159
 route_frn6_03,2026-12-25,a632f8e,signoff,1.375,0.00,0.106,0,0,973533,52515
 route_frn6_04,2026-12-25,292d555,signoff,1.349,0.00,0.034,0,0,957247,51638
 route_frn6_05,2026-12-25,9775ac5,signoff,1.377,0.00,0.070,0,0,957267,50687
+fill_frn6_01,2026-12-25,902069a,finish,1.395,0.00,0.051,0,0,,
+route_frn6_06,2026-12-26,35e06f0,signoff,1.346,0.00,0.088,0,0,967868,51811
+eco_frn6_01,2026-12-26,3b779e8,signoff,1.346,0.00,0.088,0,0,967868,51811

@@ -147,5 +147,15 @@ Sign-off
      - 0.0899 ns
      - 0.0899 ns
 
+The own scripts passed on ``frn6_eco`` (``make frn6_eco-signoff-scripts``), as on ``frn6``, and its
+clock wire check compared the two layouts' clock trees::
+
+    clock wires: 2551 nets compared, 2551 unchanged, 0 with added branches
+    clock arrivals slow_1p08V_125C: 9014 pins below unchanged nets, largest share 0.27% of the arrival at u_regs.u_control_cdc.destination_data[1]$_DFF_PP0_/CLK (shift +3.9 ps), limit 2.0%
+
+The largest shift is at a register of the control word, beside the new wires that its own output
+now takes. The hand-off views matched the layout within +1.9 ps (slow), +1.3 (typical) and +1.0
+(fast).
+
 gatesim ran eco_c with the other ten runs on the synthesized and the final netlist, from three
 random starts and from all ones, and each read version 3 and cleared the counters alone.

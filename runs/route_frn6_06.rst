@@ -174,6 +174,17 @@ tested sign-off's own clocks check, is gone).
      - 745
      - 819
 
+The own scripts passed on this layout (``make frn6-signoff-scripts``): every chain of 1,105 shifted
+its pattern out, no control output was unknown after reset (12 outputs sampled 871 times), the
+worst current density was 0.227 of a limit (Metal1 rail), the clock script read register
+insertion delays of 1.378 to 1.590 ns at the slow corner, the floorplan and keep-out targets held,
+and no density window was over a maximum; with the decap fill the densest windows hold 40.5% of
+Activ and 41.5% of Metal1 (route_frn6_05: 32.9% and at most 28.5%), against 65% and 75%. The
+views' check first failed at every corner: the SPEF leaves out the 645 spare gates' outputs, which
+drive no net, and the check took a driver on no net for a routed one. It now tells the two apart
+and still fails on a routed net taken out of the SPEF; the views then matched the layout within
++1.9 ps (slow), +1.3 (typical) and +1.0 (fast).
+
 Setup lost 31 ps on the same kind of path, bank1's read into its capture register, whose slack is
 set by the clock skew between the bank's clock pin and the capture flip-flops; the tree was built
 anew round the spares. Hold gained 18 ps. The worst capacitance rose by 1.5 points on an SRAM

@@ -1003,6 +1003,11 @@ byte, since every new setting is empty for the base.
      - the plan holds Via3 and everything above; sign-off's frozen check holds what the stage
        truly kept (Via4 and above, run record eco_frn6_01)
 
+route_frn6_06 has 43 islands of 21 cells (905 spares, 1.75% of the cells and 1.11% of the cell
+area). Islands of 16 cells and 1% of the cells would not bring every cell within 200 um, and the
+ties take four cells of each island. On the final layout the farthest cells, added by the tree
+and by repair east of bank 0, lie about 250 um from an island.
+
 The clear that ECO C splits reaches 68 loads, 64 counter bits and four clock gate enables, through
 76 gates and a tree of 12 buffers and an inverter that the flow built. Rather than a new buffer tree, the new term drives
 the counters' existing branches: thirteen pins move, and the tree's three mixed buffers keep

@@ -1,7 +1,7 @@
 # The counters' clear in a routed frn6 database: the clear net, its buffer tree with the registers that
 # each leaf gate feeds, and the spare islands nearest the counters' branches. ECO C's patch is written
 # from this report.
-# CLEAR_TREE_DB=final.odb laypnr -exit frn6_eco/clear_tree.tcl
+# make frn6_eco-clear-tree, on build/frn6/flow/final.odb
 
 read_db $::env(CLEAR_TREE_DB)
 set block [ord::get_db_block]

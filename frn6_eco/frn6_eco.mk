@@ -74,3 +74,9 @@ frn6_eco-images: $(FRN6_ECO_FLOW)/final.gds
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -threads 2 \
 		-log $(FRN6_ECO_FLOW)/images.log flow/images.tcl > /dev/null
 	ls $(FRN6_ECO_FLOW)/images/eco_nets.png
+
+# the counters' clear tree of frn6's routed netlist, from which frn6_eco/eco_c.tcl is written
+.PHONY: frn6_eco-clear-tree
+frn6_eco-clear-tree: $(FRN6)/flow/final.odb
+	CLEAR_TREE_DB=$< $(LAYOUT) -log $(FRN6_ECO)/clear_tree.log frn6_eco/clear_tree.tcl > /dev/null
+	grep -v -e '^\[' -e 'generated-by' $(FRN6_ECO)/clear_tree.log

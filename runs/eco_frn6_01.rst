@@ -11,7 +11,7 @@ The patch
 
 The RTL patch (frn6_eco/rtl_c.patch) gives the counters ``clear_counts = write_cmd &&
 (control_word[1] || control_word[2])`` and leaves the sticky bits on ``clear``. In the routed
-netlist (``make`` runs frn6_eco/clear_tree.tcl on it) the clear is ``remap9987``, a nand3 of the
+netlist (``make frn6_eco-clear-tree``, frn6_eco/clear_tree.tcl) the clear is ``remap9987``, a nand3 of the
 control word's valid flag and bits 7 and 1, on ``net6273``. Its tree of 12 buffers and an inverter
 feeds 76 gates, which reach the 64 counter bits and the four counters' clock gate enables, and the
 six sticky bits through three of the buffers (``fanout9834``, ``rebuffer3708``,

@@ -92,8 +92,8 @@ sign-off run; proofs that the two surviving mutants cannot be seen at the
 ports; hand-off views for each revision, built by make, and their check
 against the layout, which passes at every corner and is seen to fail on
 four damaged views. For `frn6`: its sources made by make from the
-second stepping's patches and one line of its own (the `NUM_LANES`
-default); the locked bench at six lanes in every check that sign-off makes,
+second stepping's patches and two of its own (the `NUM_LANES` default,
+and the version tie pairs); the locked bench at six lanes in every check that sign-off makes,
 gate level included; the mutant proofs on its sources; its outline, west
 pins on two layers, SRAM column and exponent banks turned so that their
 pin edges face their readers; its flow settings (the LEF's cut resistances, hold margins
@@ -102,8 +102,7 @@ inputs, routed hold repair on the fast corner's extraction, a clock tree of
 named inverters and buffers, delay cells as the lane inputs' port buffers); CI beside the base's; its own scripts registered with
 its sign-off as planted faults, with a new fault for metal density;
 hand-off views. For tapeout, `frn6` carries 43 islands of spare cells, a
-version field of eight tie pairs that metal can change (its one RTL change
-of its own, `frn6/version.patch`, besides the `NUM_LANES` default) and
+version field of eight tie pairs that metal can change (`frn6/version.patch`) and
 decap fill, whose DRC run is recorded (fill_frn6_01); it signs off with
 them (route_frn6_06). Its outline of 1571.04 x 2188.62 um is a goal of the
 locked limits. `frn6_eco`: ECO C's interface rows, integration note,

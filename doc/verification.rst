@@ -930,7 +930,9 @@ release 2.1's sign-off runs, and in 11 minutes 18 seconds (commit 91d2e6e,
 release 2.2 and its documents) on an otherwise idle machine. With
 ``frn6_eco``'s lock, design, bench, coverage and mutants checks added
 (``make ci-frn6_eco-function``), its 17 steps passed in 15 minutes 25
-seconds (commit 7434d7f), beside the own scripts of two layouts. An
+seconds (commit 7434d7f), beside the own scripts of two layouts, and in
+15 minutes 35 seconds (commit 1dd8c96), beside the builds of a clean-clone
+``make signoff``. An
 earlier clone of commit d683997 failed one step, ``frn6``'s mutant
 proofs, whose read of the RTL did not know the new tie pair wrapper; the
 version patch now lists it and the proof reads models of the two tie

@@ -33,11 +33,14 @@ route_frn6_06, commit 35e06f0), and `frn6_eco` cuts ECO C from that routed
 database by a planned patch of 25 pin reconnections (run eco_frn6_01, commit
 3b779e8). In the working build those two layouts each gave `SIGNOFF PASS`
 (`frn6` 30 checks, `frn6_eco` 31 with its frozen check), run side by side
-with `--record`, and every own script (scan shift through the eight chains of 1,105, four-state reset, current density, clock slew, floorplan and keep-out, metal density, and for `frn6_eco` its clock wires against `frn6`'s) and the hand-off views' check passed on both layouts. The clean-clone run of all four levels that
-makes a release (`make signoff RECORD=1`, then `make signoff-release`) has
-not been run on these commits, so `step1` and `step2` were not signed off
-again; a build of `step1` at commit d683997 gave route_04's `final.def`
-byte for byte, and every new setting is empty for the base. The `step1`
+with `--record`, and every own script (scan shift through the eight chains of 1,105, four-state reset, current density, clock slew, floorplan and keep-out, metal density, and for `frn6_eco` its clock wires against `frn6`'s) and the hand-off views' check passed on both layouts. `make signoff RECORD=1`
+in a clean clone of commit f464a95 with an empty build folder rebuilt
+`step1` (route_04's `final.def`, ea2bf288...), `step2` (eco_05's,
+f9804d8d...), `frn6` (397f9b2b..., byte for byte the layout signed off
+above) and `frn6_eco` (a13e926f..., likewise), but its four sign-off runs
+had not ended when these documents were written, and `make
+signoff-release` has not been run, so release 3.0 is not made and `step1`
+and `step2` were last signed off in release 2.2. The `step1`
 and `step2` columns name runs route_04 and eco_05 of release 1.2, which
 releases 2.0 to 2.2 rebuilt byte for byte; the `frn6` and `frn6_eco`
 columns come from the sign-off runs above. The open list (`tb/pending`)
@@ -119,9 +122,11 @@ below.
 Open, and weaknesses found on the way:
 
 - Release 3.0: `make signoff RECORD=1` over all four levels in a clean
-  clone, and `make signoff-release` after it, have not been run; the
-  `frn6` and `frn6_eco` figures come from the working build, and `step1`
-  and `step2` were last signed off in release 2.2.
+  clone of f464a95 rebuilt the four layouts byte for byte as above, but
+  had not finished its sign-off runs, own scripts and views when this was
+  written, and `make signoff-release` has not been run. The `frn6` and
+  `frn6_eco` figures come from the working build's runs on the same
+  layouts; `step1` and `step2` were last signed off in release 2.2.
 - ECO C's masks: the plan held every wire and via from Via3 up. Four nets
   that the patch changes had 762 um of Metal4 in `frn6` (the control
   word's bits 1 and 2, the old clear net and one of its buffers' nets), and

@@ -37,10 +37,12 @@ with `--record`, and every own script (scan shift through the eight chains of 1,
 in a clean clone of commit f464a95 with an empty build folder rebuilt
 `step1` (route_04's `final.def`, ea2bf288...), `step2` (eco_05's,
 f9804d8d...), `frn6` (397f9b2b..., byte for byte the layout signed off
-above) and `frn6_eco` (a13e926f..., likewise), but its four sign-off runs
-had not ended when these documents were written, and `make
-signoff-release` has not been run, so release 3.0 is not made and `step1`
-and `step2` were last signed off in release 2.2. The `step1`
+above) and `frn6_eco` (a13e926f..., likewise). Its runs of `frn` (30
+checks), `frn_eco` (31) and `frn6` (30) gave `SIGNOFF PASS`, with figures
+equal to the rows of `runs/signoff.csv`, but the run of `frn6_eco`, the
+own scripts and the views' check of that clone had not ended when these
+documents were written, and `make signoff-release` has not been run, so
+release 3.0 is not made. The `step1`
 and `step2` columns name runs route_04 and eco_05 of release 1.2, which
 releases 2.0 to 2.2 rebuilt byte for byte; the `frn6` and `frn6_eco`
 columns come from the sign-off runs above. The open list (`tb/pending`)
@@ -122,11 +124,11 @@ below.
 Open, and weaknesses found on the way:
 
 - Release 3.0: `make signoff RECORD=1` over all four levels in a clean
-  clone of f464a95 rebuilt the four layouts byte for byte as above, but
-  had not finished its sign-off runs, own scripts and views when this was
-  written, and `make signoff-release` has not been run. The `frn6` and
-  `frn6_eco` figures come from the working build's runs on the same
-  layouts; `step1` and `step2` were last signed off in release 2.2.
+  clone of f464a95 rebuilt the four layouts byte for byte as above and
+  passed `frn`, `frn_eco` and `frn6`, but had not finished `frn6_eco`'s
+  run, the own scripts and the views when this was written, and `make
+  signoff-release` has not been run. The `frn6` and `frn6_eco` figures
+  come from the working build's runs on the same layouts.
 - ECO C's masks: the plan held every wire and via from Via3 up. Four nets
   that the patch changes had 762 um of Metal4 in `frn6` (the control
   word's bits 1 and 2, the old clear net and one of its buffers' nets), and

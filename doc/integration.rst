@@ -18,7 +18,11 @@ The board sends the particles of a step to every chip in the same order,
 because the merge is positional. Each particle is a header on ``tgt_pid``
 followed by the lanes' transfers. A header accepted in cycle ``h`` can open
 its particle in cycle ``h + 5`` at the earliest, because its exponent word is
-read from the this-step bank first. For full rate the force unit must
+read from the this-step bank first, or in cycle ``h + 4`` when a host write
+of its this-step word, accepted while the header waits, supplies the word.
+A particle must close within 65,536 cycles of its open. A longer one is
+flagged in all four fields on every issue, so a retry cannot clear it. For
+full rate the force unit must
 therefore have the next header accepted at least five cycles before the
 current particle closes. With the four-entry header queue it can send
 headers up to four particles ahead.
@@ -58,7 +62,8 @@ pid is outstanding, that is, between the last final sum and posts of its
 previous issue and the header of the next one. A write that is still
 waiting for the bank when the header arrives is passed to the queued header,
 and the particle does not open before the write has issued. A write to a
-pid whose particle is already open is not seen by that particle, and the
+pid that is accepted in or after the cycle in which its particle opens is
+not seen by that particle, and the
 merge would read a different word from the one the lanes used (DR3).
 
 Bank swap
@@ -248,9 +253,9 @@ Resets
 asynchronous, and release passes a two-stage synchronizer in each domain.
 Each reset must stay low for at least 40 ns, which is two ``apb_pclk``
 periods and more than four ``clk`` periods, so that every synchronizer sees
-it at a clock edge. The core accepts its first header three ``clk`` cycles
-after release, and the core registers answer over APB within eight
-``apb_pclk`` cycles.
+it at a clock edge. ``tgt_ready`` and ``host_ready`` rise after the third
+``clk`` edge after ``rst_n`` rises, so the first transfer is at the fourth,
+and the core registers answer over APB within eight ``apb_pclk`` cycles.
 
 Scan
 ^^^^

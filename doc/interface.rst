@@ -155,7 +155,7 @@ depend on the order of arrival.
 
 Example: with ``E = 127``, 1.0 aligns to 2^61 and 1.5 to 3 x 2^60. The value
 3.99 aligns, 4.0 is flagged (DR2). The value 2^-40 aligns to 2^21, and 2^-62
-to 0 (2^-62 x 2^61 is one half, so it rounds up to 1; 2^-63 rounds to 0).
+to 1 (2^-62 x 2^61 is one half, so it rounds up to 1; 2^-63 rounds to 0).
 
 Accumulation
 ^^^^^^^^^^^^
@@ -164,7 +164,8 @@ Each component is summed over all lanes and all cycles of a particle in an
 83-bit accumulator (64 bits and 19 guard bits), which cannot wrap within
 65,536 cycles. Only the *closing sum* is tested. It passes when it lies in
 [-2^63, 2^63). A particle open for more than 65,536 cycles is flagged in all
-four fields.
+four fields and raised to ``E + 1`` on every issue, so a retry cannot clear
+it (integration, Steps and particles).
 
 The local partial of a particle is its four closing sums, taken modulo 2^64,
 sent as eight 32-bit flits in this order: x low, x high, y low, y high,
@@ -203,7 +204,9 @@ it. The board therefore repeats its retry pass until a pass brings no post
 (integration, Exponent words and retries).
 
 If any raised field would exceed 255, nothing is posted for that particle,
-``STATUS.EXP_SAT`` is set and ``SAT_COUNT`` counts the particle (DR12).
+``STATUS.EXP_SAT`` is set and ``SAT_COUNT`` counts the saturated result
+(DR12). ``SAT_COUNT`` counts each saturated result, so a particle whose
+accumulator and merge raises both saturate counts twice.
 
 Posts from the accumulator and the merge both start from the this-step word
 that the block holds for the pid, and the block never writes its own
@@ -245,7 +248,9 @@ A header (``tgt_pid``) enters a four-entry queue. ``tgt_ready`` is low when
 the queue is full, while a swap is pending, and during and after a core
 reset until the block is ready. The exponent word of the pid is read from
 the this-step bank as soon as the header is queued. A header accepted in
-cycle ``h`` can open its particle five cycles later at the earliest, so for
+cycle ``h`` can open its particle five cycles later at the earliest, or
+four when a host write of its this-step word, accepted while the header
+waits, supplies the word, so for
 full rate the next header must be accepted at least five cycles before the
 current particle closes (integration document, section Steps and particles).
 
@@ -253,7 +258,9 @@ Lanes
 ^^^^^
 
 A particle *opens* when its header is at the head of the queue with its
-exponent word fetched and the retry queue has an entry free to reserve.
+exponent word fetched, the retry queue has an entry free to reserve, and
+fewer than three earlier particles have yet to enter the local partial FIFO
+whole (so a full local FIFO holds the open).
 ``lane_ready[i]`` is high while a particle is open and lane ``i`` has not yet
 made its transfer with ``lane_last`` set. Every lane makes at least one
 transfer per particle, the last with ``lane_last`` set (a lane with nothing
@@ -277,7 +284,8 @@ so a pop during the initial 256 only lengthens the run of credits.
 
 A flit that arrives while its FIFO is full (a flit without a credit) is
 dropped and sets ``STATUS.CHILD_ERR[n]``. A flit on a link whose
-``CTRL.CHILD_EN`` bit is clear is discarded and credited back. A flit and a
+``CTRL.CHILD_EN`` bit is clear is discarded and credited back, as on a
+masked link (`Drain and credits`_). A flit and a
 credit return on one link in the same cycle are independent.
 
 Merge order
@@ -315,8 +323,10 @@ When the accumulator and the merge post in the same cycle, the
 accumulator's post is first. An entry is reserved when a particle opens in
 the lanes and when the merge starts a particle; it is freed when that
 particle passes or becomes a post. So a post is never lost, and the lanes
-or the merge wait for a free entry instead (DR6). With ``retry_ready`` held
-low, the block fills the queue and then stops opening particles.
+or the merge wait for a free entry instead (DR6). The lanes reserve only
+while two entries are free and the merge while one is, so with
+``retry_ready`` held low the lanes stop opening particles once seven
+entries are in use.
 
 Host port
 ---------
@@ -330,7 +340,13 @@ Each bank has one port with fixed priority: prefetch read, merge read, root
 write, then the host. An accepted access issues in the first cycle in which
 no higher request wants its bank. A read returns ``host_rdata`` with
 ``host_rvalid`` three cycles after it is accepted, plus one cycle for every
-cycle it waited. Reads return in the order accepted.
+cycle it waited. Reads return in the order accepted. The this-step bank is
+taken by the prefetch in the cycle after each accepted header and by one
+merge read per particle, and opens and merges are paced by the eight-flit
+partials, so an access waits at most eleven cycles for it and at most one
+for a root write to the next-step bank. ``host_rvalid`` therefore follows a
+read by three to fourteen cycles, and the exact latency within that range
+is free.
 
 Outcomes when requests meet:
 
@@ -345,7 +361,8 @@ Outcomes when requests meet:
      - the particle aligns with the written word, whether its prefetch
        issued before or after the write. A particle does not open while a
        write to its pid waits for the bank.
-   * - the same, with the particle of ``P`` already open
+   * - the same, accepted in or after the cycle in which the particle of
+       ``P`` opens
      - the open particle keeps its word; the board must not write a pid in
        flight
    * - host write and merge read of the same pid
@@ -369,7 +386,9 @@ returned, so a read after a completed write sees its effect. An access to an
 unmapped address (any of ``apb_paddr[11:5]`` set, or an offset not in the
 table) completes at once with ``apb_pslverr`` and has no effect. A write to
 a read-only register completes at once with no effect and no error.
-``apb_prdata`` is 0 for writes and errors. Reads have no wait states.
+``apb_prdata`` is 0 for writes and errors. Reads have no wait states. An
+access whose setup phase comes before the APB domain is ready waits with
+``apb_pready`` low until it is.
 
 .. list-table::
    :header-rows: 1
@@ -404,8 +423,9 @@ a read-only register completes at once with no effect and no error.
    * - 0x010
      - ``SAT_COUNT``
      - R, core
-     - particles not posted because a field would pass 255, 16 bits,
-       saturating
+     - saturated results, not posted because a field would pass 255 (a
+       particle whose accumulator and merge raises both saturate counts
+       twice), 16 bits, saturating
    * - 0x014
      - ``RETRY_COUNT``
      - R, core
@@ -431,7 +451,8 @@ Bank swap
 ``CMD.SWAP`` sets ``SWAP_PENDING``. While it is pending ``tgt_ready`` stays
 low. The roles swap in the first cycle in which the block is idle, and
 ``SWAP_PENDING`` then clears and ``ROLE`` toggles. A second request while
-one is pending has no further effect. The block is idle (``STATUS.IDLE``)
+one is pending has no further effect. On an idle block the swap is done
+when the write of ``CMD.SWAP`` completes. The block is idle (``STATUS.IDLE``)
 when no header is queued, no particle is open or in the accumulator
 pipeline, the local and pid FIFOs are empty, the merge has no particle in
 progress and its root write is done, and the retry queue holds no post or
@@ -455,7 +476,10 @@ domain's half of every handshake between the two.
      - Clears the core domain: header queue, open particle, pipelines,
        FIFO pointers (all FIFOs empty), merge, retry queue, uplink credit
        count (0), ``CTRL`` (0), the bank role (bank0 is this step), status
-       and counters. The exponent banks keep their contents. After release
+       and counters. The exponent banks keep their contents. A host access
+       that was accepted but has not issued when ``rst_n`` is asserted is
+       lost, and a read whose data has not returned gets no
+       ``host_rvalid``. After release
        the block returns 256 credits on each child link. The particles in
        flight are lost, and the board must reset the core domain of every
        chip in the tree together (DR1) and rewrite every chip's this-step
@@ -483,10 +507,11 @@ more than four ``clk`` periods. Every flip-flop and both handshake halves
 are cleared at assertion, so the reset need only be long enough to be seen
 at an edge of each clock: two ``apb_pclk`` periods guarantee that each of
 the four synchronizer copies takes at least one edge with its input low,
-whatever the phase between the clocks. After release, the core is ready in
-three ``clk`` cycles and the APB domain in three ``apb_pclk`` cycles; core
-registers answer once the first snapshot arrives, within eight
-``apb_pclk`` cycles.
+whatever the phase between the clocks. After release, ``tgt_ready`` and
+``host_ready`` rise after the third ``clk`` edge after ``rst_n`` rises, so
+the first transfer is at the fourth. The APB domain is ready in three
+``apb_pclk`` cycles, and core registers answer once the first snapshot
+arrives, within eight ``apb_pclk`` cycles.
 
 Second stepping
 ---------------

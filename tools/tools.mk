@@ -67,8 +67,8 @@ two_state_build = $(VERILATOR) --binary --timing -j $(3) --timescale 1ns/1ps --t
 	-Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -Mdir $(2) -o $(1)
 TWO_STATE_RUN_OPTIONS = +verilator+rand+reset+2 +verilator+seed+1
 
-# four-state simulation of a bench, compiled and run at once: $(call four_state_sim,TOP,FILE_LIST)
-four_state_sim = $(SIM_TOOL) sim --timescale 1ns/1ps -nospecify --seed 1 --threads 4 --top $(1) -f $(2)
+# four-state simulation of a bench, compiled and run at once: $(call four_state_sim,TOP,FILE_LIST[,THREADS])
+four_state_sim = $(SIM_TOOL) sim --timescale 1ns/1ps -nospecify --seed 1 --threads $(or $(3),4) --top $(1) -f $(2)
 
 # every tool that the flow and the checks call, with its version
 FLOW_TOOLS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) $(OPENROAD) $(STA_TOOL) $(YOSYS) $(VERILATOR) $(SBY) $(SIGNOFF)

@@ -4,7 +4,7 @@ include tools/tools.mk
 
 BUILD := build/flow
 SIGNOFF_OUT := build/signoff
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= design_step1.json
 NUM_LANES ?=
 # settings of a derived level, read after flow/settings.tcl (make frn6-TARGET sets them)
 LEVEL_SETTINGS ?=
@@ -190,7 +190,7 @@ feed-points: $(BUILD)/placed.def
 model:
 	$(MAKE) -C model
 
-bench:
+bench: step1-source
 	$(SIGNOFF) run signoff/frn.toml --only lock,design,bench
 include tests/lanes/lanes.mk
 
@@ -264,6 +264,7 @@ signoff-slack: $(BUILD)/final.gds
 
 # the project's own sign-off scripts: signoff-scripts and one target per check
 include scripts/checks.mk
+include tests/reset/reset.mk
 include scripts/density.mk
 include scripts/hold.mk
 
@@ -296,7 +297,7 @@ ci:
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0
 
-ci-function:
+ci-function: step1-source
 	$(SIGNOFF) run signoff/frn.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci.function
 
 # the second stepping's bench on its patched sources, with coverage and mutants

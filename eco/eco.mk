@@ -1,6 +1,9 @@
 # Second stepping: ECO A, then ECO B, on the routed step1 database
 
+STEP1 := build/step1
 STEP2 := build/step2
+ECO_FIX_PATCH ?= eco/rtl_fix.patch
+ECO_FIX_BENCH_PATCH ?= eco/bench_fix.patch
 ECO_A_PATCH ?= eco/rtl_a.patch
 ECO_B_PATCH ?= eco/rtl_b.patch
 ECO_BENCH_PATCH ?= eco/bench.patch
@@ -13,11 +16,14 @@ ECO_FLOW = flow/eco_functional.tcl flow/eco_edit.tcl flow/eco_netlist.tcl flow/e
 ECO_VIEWS := final.odb final.def final.v final.gds final.spef final.sdc synth.v scan.rpt
 ECO_COPIED = design.json $(wildcard rtl/* tb/*) $(shell find tests -type f)
 
-# Sources: build/step2/src holds every patch of the second stepping, bench included, and ECO A
-# synthesizes from a copy with its own patch alone.
-STEP2_PATCHES := $(ECO_A_PATCH) $(if $(wildcard $(ECO_B_PATCH)),$(ECO_B_PATCH)) $(wildcard $(ECO_BENCH_PATCH)) $(ECO_FORMAL_PATCH)
+# Sources: build/step1/src holds the frozen RTL and bench with the defect fix, the base of every
+# level. build/step2/src adds every patch of the second stepping, bench included, and ECO A
+# synthesizes from a copy with the fix and its own patch alone.
+STEP1_PATCHES := $(wildcard $(ECO_FIX_PATCH)) $(wildcard $(ECO_FIX_BENCH_PATCH))
+STEP2_PATCHES := $(wildcard $(ECO_FIX_PATCH)) $(ECO_A_PATCH) $(if $(wildcard $(ECO_B_PATCH)),$(ECO_B_PATCH)) $(wildcard $(ECO_BENCH_PATCH)) \
+	$(ECO_FORMAL_PATCH) $(wildcard $(ECO_FIX_BENCH_PATCH))
 eco_a_SRC := $(STEP2)/eco_a/src
-eco_a_PATCHES := $(ECO_A_PATCH)
+eco_a_PATCHES := $(wildcard $(ECO_FIX_PATCH)) $(ECO_A_PATCH)
 eco_b_SRC := $(STEP2)/src
 eco_b_PATCHES := $(STEP2_PATCHES)
 # start database and netlist of each stage
@@ -26,7 +32,9 @@ eco_a_BASE := $(BUILD)/synth.v
 eco_b_START := $(STEP2)/eco_a/final.odb
 eco_b_BASE := $(STEP2)/eco_a/synth.v
 
-.PHONY: step2 step2-source step2-eqcheck
+.PHONY: step1-source step2 step2-source step2-eqcheck
+
+step1-source: $(STEP1)/src/design.json
 
 step2: $(STEP2)/flow/final.gds
 
@@ -47,8 +55,12 @@ $(1)/design.json: $(1).stamp
 	done
 	sha256sum $(2) > $(1)/patches.sha256
 endef
+$(eval $(call source_copy,$(STEP1)/src,$(STEP1_PATCHES)))
 $(eval $(call source_copy,$(STEP2)/src,$(STEP2_PATCHES)))
-$(eval $(call source_copy,$(STEP2)/eco_a/src,$(ECO_A_PATCH)))
+$(eval $(call source_copy,$(STEP2)/eco_a/src,$(eco_a_PATCHES)))
+
+# step1 synthesizes from its copy
+$(BUILD)/synth.stamp: $(STEP1)/src/design.json
 
 # Each stage synthesizes its RTL as step1 does, then changes the database of the stage before it.
 define eco_stage

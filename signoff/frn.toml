@@ -1,6 +1,9 @@
 # Sign-off configuration of frn, base revision step1, following the implementation
 include = ["signoff/frn.limits.toml", "signoff/frn.common.toml", "signoff/frn.power.toml"]
-design = "design.json"
+design = "$design"
+
+[vars]
+design = "design_step1.json"
 
 [files]
 synth = "build/flow/synth.v"
@@ -28,7 +31,7 @@ needs = ["build/flow/final.v"]
 # four-state simulation after reset: the credit count of a child FIFO loses its reset
 [[fault]]
 name = "reset_lost"
-build = "tclsh tests/faults/reset_lost.tcl rtl/frn_fifo.sv issued rtl/frn_fifo.sv"
+build = "tclsh tests/faults/reset_lost.tcl build/step1/src/rtl/frn_fifo.sv issued build/step1/src/rtl/frn_fifo.sv"
 command = "make --no-print-directory check-reset-x"
 says = "FAIL reset: child0_credit is x"
 

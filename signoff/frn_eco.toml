@@ -1,5 +1,8 @@
 # Sign-off configuration of frn, second stepping step2 (ECO A and ECO B on the routed step1 database)
 include = ["signoff/frn.limits.toml", "signoff/frn.common.toml", "signoff/frn.power.toml"]
+design = "$design"
+
+[vars]
 design = "design_eco.json"
 
 # The sources are the step1 files with eco/*.patch applied by 'make step2-source'.

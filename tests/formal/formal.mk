@@ -16,8 +16,11 @@ build/$(REVISION)/src/tests/formal/%.patch: build/$(REVISION)/src/design.json ;
 else
 FORMAL := build/formal
 FORMAL_SOURCE :=
-FORMAL_COPY :=
+FORMAL_COPY := build/step1/src/design.json
 endif
+# The merge's miters read the frozen RTL, which step1's defect fix leaves as it is. The reader check
+# takes the whole block, so step1's runs on its copy with the fix.
+FORMAL_RTL_SOURCE := $(or $(FORMAL_SOURCE),build/step1/src/)
 ifeq ($(REVISION),frn6)
 FORMAL_JOBS := $(FORMAL)/jobs
 FORMAL_COPY += $(patsubst %,$(FORMAL)/jobs/%.sby,$(FORMAL_PROOFS))
@@ -80,7 +83,7 @@ proofs-faults: $(FORMAL_COPY) $(FORMAL_FAULTS)
 # The taken proof leaves idle unchecked while the reset is low. This check shows that every
 # register reading it is cleared then, on the block as built and on a copy whose status snapshot
 # is wrongly cleared by the APB reset.
-FORMAL_RTL = $(shell tclsh flow/design_files.tcl $(FORMAL_SOURCE)design.json | awk '$$1 == "file" {print "$(FORMAL_SOURCE)" $$2}')
+FORMAL_RTL = $(shell tclsh flow/design_files.tcl $(FORMAL_RTL_SOURCE)design.json | awk '$$1 == "file" {print "$(FORMAL_RTL_SOURCE)" $$2}')
 
 # $(call idle_readers,FILES,LOG)
 define idle_readers
@@ -98,14 +101,14 @@ idle-readers: $(FORMAL_COPY)
 		echo "ok idle-readers: $$(grep -c '^frn/' $(FORMAL)/idle_readers.log) registers, all cleared by the core resets"; \
 	else echo "FAIL idle-readers, see $(FORMAL)/idle_readers.log"; exit 1; fi
 
-$(FORMAL)/fault_readers/frn.sv: $(FORMAL_SOURCE)rtl/frn.sv
+$(FORMAL)/fault_readers/frn.sv: $(FORMAL_RTL_SOURCE)rtl/frn.sv
 	mkdir -p $(@D)
 	sed 's/^\(    \.core_link_rst_n   \)(core_link_rst_n)/\1(apb_rst_n)/' $< > $@.new
 	! cmp -s $< $@.new
 	mv $@.new $@
 
 idle-readers-fault: $(FORMAL)/fault_readers/frn.sv $(FORMAL_COPY)
-	@if $(call idle_readers,$(patsubst $(FORMAL_SOURCE)rtl/frn.sv,$<,$(FORMAL_RTL)),$(FORMAL)/idle_readers_fault.log); then \
+	@if $(call idle_readers,$(patsubst $(FORMAL_RTL_SOURCE)rtl/frn.sv,$<,$(FORMAL_RTL)),$(FORMAL)/idle_readers_fault.log); then \
 		echo "idle-readers fault: NOT caught"; exit 1; \
 	elif grep -q 'Assertion failed' $(FORMAL)/idle_readers_fault.log; then \
 		echo "idle-readers fault: caught: $$(grep -m1 'Assertion failed' $(FORMAL)/idle_readers_fault.log)"; \

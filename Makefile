@@ -284,10 +284,11 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # continuous integration: the README's test command. Function checks by sign-off (bench, coverage,
-# mutants), then the flow through placement with its stop checks, the floorplan and scan targets and
+# mutants), then the flow through placement with its stop checks, the reset-crossing simulation of
+# the synthesized netlist, the floorplan and scan targets and
 # their fault cases, equivalence of the placed netlist and sign-off's early checks; the same for frn6,
 # and sign-off's function checks on frn6_eco's sources.
-CI_STEPS := ci-function ci-step2 proofs-step2 proofs place check-floorplan check-floorplan-faults equivalence early \
+CI_STEPS := ci-function ci-step2 proofs-step2 proofs place check-reset-cross check-floorplan check-floorplan-faults equivalence early \
 	$(FRN6_CI_STEPS) ci-frn6_eco-function
 ci:
 	@pass=0; fail=0; \

@@ -85,9 +85,10 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 # The resets arrive at the clock edge, and the bound below is counted from there.
 set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
 set_input_delay {*}$apb_edge 0.0 [get_ports apb_presetn]
-# rst_n and apb_presetn are asserted asynchronously and released through frn_reset_sync in each domain,
-# so only their path to the synchronizers and their bypass is bounded, to one core period. Checked by the
-# testbench's test_core_reset, test_apb_reset and test_reset_cross runs.
+# rst_n and apb_presetn are asserted asynchronously and released through frn_reset_sync in their own
+# domain, and reach the other domain through a frn_sync pair, so only their path to the synchronizers and
+# their bypass is bounded, to one core period. Checked by the testbench's test_core_reset, test_apb_reset
+# and test_reset_cross runs, and by the gate-level check-reset-cross.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 # Reset assertion is asynchronous, so no hold requirement applies from the reset pins.
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]

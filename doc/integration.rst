@@ -255,7 +255,8 @@ Each reset must stay low for at least 40 ns, which is two ``apb_pclk``
 periods and more than four ``clk`` periods, so that every synchronizer sees
 it at a clock edge. ``tgt_ready`` and ``host_ready`` rise after the third
 ``clk`` edge after ``rst_n`` rises, so the first transfer is at the fourth,
-and the core registers answer over APB within eight ``apb_pclk`` cycles.
+and the core registers answer over APB within twelve ``apb_pclk`` cycles
+(ten after an APB reset alone).
 
 Scan
 ^^^^

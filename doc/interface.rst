@@ -360,7 +360,7 @@ Outcomes when requests meet:
        cycle in which the particle of ``P`` opens
      - the particle aligns with the written word, whether its prefetch
        issued before or after the write. A particle does not open while a
-       write to its pid waits for the bank.
+       write to its pid is being accepted or waits for the bank.
    * - the same, accepted in or after the cycle in which the particle of
        ``P`` opens
      - the open particle keeps its word; the board must not write a pid in
@@ -440,10 +440,12 @@ access whose setup phase comes before the APB domain is ready waits with
      - [3:0] ``NUM_LANES``; [15:8] version, 1
 
 Status registers are snapshots that the core sends continuously. A read
-returns a snapshot at most eight ``apb_pclk`` cycles old. An event in the
+returns a snapshot at most ten ``apb_pclk`` cycles old. An event in the
 same cycle as ``CMD.CLEAR`` is counted after the clear, so it is not lost.
 A write to a core register that is still waiting when either reset is
-asserted ends with ``apb_pslverr``.
+asserted ends with ``apb_pslverr``. After a core reset the APB domain
+learns of it within three ``apb_pclk`` edges (Resets), and a write whose
+snapshot of its effect arrives before then ends normally.
 
 Bank swap
 ^^^^^^^^^
@@ -461,10 +463,16 @@ reservation (DR5).
 Resets
 ------
 
-Each reset input drives two reset synchronizers, one in each clock domain:
-assertion is asynchronous, release takes two edges of that domain's clock.
-A reset clears its own domain, and the other domain's copy clears that
-domain's half of every handshake between the two.
+Each reset input drives a reset synchronizer in its own domain: assertion
+is asynchronous, release takes two edges of that domain's clock. The other
+domain sees the reset through a two-stage synchronizer, within three edges
+of its own clock. From the edge at which it sees the reset, that domain
+takes no word from either handshake, and only then is its half of each
+handshake cleared. A word arrives through the handshake two of its
+destination's cycles before it is used, so a word that a reset may have
+cleared while it crossed is dropped. A ``CTRL`` or ``CMD`` write that meets
+an APB reset is therefore taken whole or lost, and a status snapshot that
+meets a core reset is never read.
 
 .. list-table::
    :header-rows: 1
@@ -503,15 +511,17 @@ ready outputs (``tgt_ready``, ``lane_ready``, ``host_ready``) are low,
 flits on the child links are ignored.
 
 The minimum length of each reset is 40 ns, two ``apb_pclk`` periods and
-more than four ``clk`` periods. Every flip-flop and both handshake halves
-are cleared at assertion, so the reset need only be long enough to be seen
-at an edge of each clock: two ``apb_pclk`` periods guarantee that each of
-the four synchronizer copies takes at least one edge with its input low,
-whatever the phase between the clocks. After release, ``tgt_ready`` and
-``host_ready`` rise after the third ``clk`` edge after ``rst_n`` rises, so
-the first transfer is at the fourth. The APB domain is ready in three
-``apb_pclk`` cycles, and core registers answer once the first snapshot
-arrives, within eight ``apb_pclk`` cycles.
+more than four ``clk`` periods. The reset need only be long enough to be
+seen at an edge of each clock: two ``apb_pclk`` periods guarantee that each
+synchronizer that a reset input feeds takes at least one edge with its
+input low, whatever the phase between the clocks. The core's half of the
+handshakes is released two ``clk`` edges after ``apb_presetn`` rises, and
+the APB half two ``apb_pclk`` edges after the APB domain has seen ``rst_n``
+high again. After release, ``tgt_ready`` and ``host_ready`` rise after the
+third ``clk`` edge after ``rst_n`` rises, so the first transfer is at the
+fourth. The APB domain is ready in three ``apb_pclk`` cycles, and core
+registers answer once the first snapshot arrives, within twelve
+``apb_pclk`` cycles after a core reset and ten after an APB reset.
 
 Second stepping
 ---------------

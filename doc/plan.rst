@@ -221,10 +221,18 @@ the data it qualifies is held stable while it crosses. Every path between
 the clocks, both ways, is bounded by a maximum delay of one core period
 (DR13), so a word's bits arrive within one destination cycle of each other.
 
-Each reset input drives a reset synchronizer in its own domain, and the AND
-of both inputs drives one in each domain for the two halves of the
-handshakes. In scan mode ``test_mode`` selects the raw inputs in place of
-the synchronized resets. What each reset does, and its minimum length of
+Each reset input drives a reset synchronizer in its own domain, and a
+two-stage synchronizer carries it as a level into the other domain
+(``apb_running`` in the core, ``core_running`` in the APB domain). Each half
+of the handshakes has a reset of its own domain, asserted by the domain's
+reset input at once and by the other reset only from that level, so the
+registers that read a half are held off at a clock edge before it is
+cleared. Each side takes a delivered word two cycles after it arrives and
+only while the other side's level shows it running, since a reset of the
+sending side can clear the held word while it is captured, and the level
+needs two edges, or three after a metastable first stage, to show that
+reset. In scan mode ``test_mode`` selects the raw inputs in place of the
+synchronized resets. What each reset does, and its minimum length of
 40 ns, is specified in the interface document, section Resets.
 
 Clock gating uses ``sg13g2_slgcp_1`` behind ``frn_icg`` on every register

@@ -962,7 +962,7 @@ class) checks:
 * ``SWAP`` in the same write acts as it does alone;
 * an event of each counter and a sticky-bit event in the core cycle of the clear (73 trials,
   below);
-* a ``CMD`` write during a core reset ends with ``apb_pslverr`` and no effect, writes sent 0 to 8
+* a ``CMD`` write during a core reset ends with ``apb_pslverr`` and no effect, writes sent 0 to 12
   APB cycles after a core reset or an APB reset are either refused with no effect or act, an APB
   reset in mid-traffic keeps the counters and sticky bits, and either reset in each APB cycle of a
   ``CMD`` write leaves the write done or lost, never half done.
@@ -1012,3 +1012,56 @@ as sign-off's electrical check did. Sign-off's frozen check compares the final D
 vias of Via4 and above. The own scripts run on ``frn6_eco`` as on ``frn6`` (``make
 frn6_eco-signoff-scripts``), with the clock wire check against ``frn6``'s layout in place of
 ``step1``'s.
+
+Defect fixes
+------------
+
+Three defects of the frozen RTL are mended by one patch, eco/rtl_fix.patch, which make applies
+first to the copy of the sources of every level (``step1`` now synthesizes from build/step1/src).
+Each has a test that failed on the RTL without the patch and passes with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - defect
+     - test
+     - without the patch, with it
+   * - a this-step host write accepted in the cycle before its particle opens was not used
+     - bench run ``host_open`` (eco/bench_fix.patch, tb/frn_tb_fix.svh): the write swept from
+       three cycles before the header to two after the open, on an idle block and with the header
+       queued behind a particle held open; the sums on ``up_data`` must align with the written
+       word exactly when the write came before the first ``lane_ready``
+     - on every level ``write at h+4`` and ``write at open-1`` give sums aligned with the old word;
+       with the patch the open waits for the write (h + 7) and all trials pass
+   * - an uplink credit at a count of 256 in the cycle a flit leaves, or in either of the two
+       cycles before, was counted
+     - bench run ``credit_full``: 256 credits after a core reset, 40 particles, and one more credit
+       two, one and zero cycles before the first ``up_valid`` (errors) and one and two cycles after
+       (counted); flits that leave and ``STATUS.UP_ERR`` against the run's own count
+     - 257 flits leave and ``UP_ERR`` reads 0 in the three error cases; with the patch 256 leave and
+       ``UP_ERR`` reads 1, and the two later credits count
+   * - a reset of one domain cleared the other domain's handshake half while that domain's
+       registers sampled it
+     - ``make check-reset-cross``: gate-level simulation of the synthesized netlist with each reset
+       flip-flop's clear delayed by 0 to 3 ns (drawn per instance and seed,
+       tests/reset/frn_reset_skew.sv); each reset alone at every 0.125 or 0.25 ns across a
+       ``CTRL`` write, a ``CMD.SWAP`` write and a ``CTRL`` read, 4 to 16 seeds
+     - 465 of 14,576 cases fail: ``CTRL`` a mix of old and new or ``ROOT`` alone after an APB
+       reset, writes ended without ``apb_pslverr`` after a core reset, reads of 0 with OKAY; with
+       the patch 0 of 22,896 fail
+
+The two bench runs share a run with ``model_cases`` in ``step1`` (``+also=``), whose bench takes
+one test a run and has twelve runs already, and have a run of their own in the other levels. The
+bench's own models still hold the old behaviour in two places, so the runs correct them: the host
+model takes a write in the cycle before the open as too late, and the uplink model counts a credit
+at 256 when a flit leaves in the same cycle. The existing ``host`` run passes with the patch because
+the open now waits for the write.
+
+The gate-level check runs in CI after placement, on build/flow/synth.v, in four single-threaded
+simulations (about 200 s). It stops the clocks and applies both resets before each case, so
+every case starts from the same clock phase; it models no gate delay and no metastability, so
+the mend's margin against a synchronizer that resolves late rests on the design argument in the
+plan (Clocks and resets): a word is taken two cycles after it arrives, and the
+other side's running flag needs at most three edges to show a reset. The check also sweeps only
+``CTRL`` reads, with no traffic, so its counter checks see zeros.

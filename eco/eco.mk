@@ -19,11 +19,11 @@ ECO_COPIED = design.json $(wildcard rtl/* tb/*) $(shell find tests -type f)
 # Sources: build/step1/src holds the frozen RTL and bench with the defect fix, the base of every
 # level. build/step2/src adds every patch of the second stepping, bench included, and ECO A
 # synthesizes from a copy with the fix and its own patch alone.
-STEP1_PATCHES := $(wildcard $(ECO_FIX_PATCH)) $(wildcard $(ECO_FIX_BENCH_PATCH))
-STEP2_PATCHES := $(wildcard $(ECO_FIX_PATCH)) $(ECO_A_PATCH) $(if $(wildcard $(ECO_B_PATCH)),$(ECO_B_PATCH)) $(wildcard $(ECO_BENCH_PATCH)) \
+STEP1_PATCHES := $(ECO_FIX_PATCH) $(wildcard $(ECO_FIX_BENCH_PATCH))
+STEP2_PATCHES := $(ECO_FIX_PATCH) $(ECO_A_PATCH) $(if $(wildcard $(ECO_B_PATCH)),$(ECO_B_PATCH)) $(wildcard $(ECO_BENCH_PATCH)) \
 	$(ECO_FORMAL_PATCH) $(wildcard $(ECO_FIX_BENCH_PATCH))
 eco_a_SRC := $(STEP2)/eco_a/src
-eco_a_PATCHES := $(wildcard $(ECO_FIX_PATCH)) $(ECO_A_PATCH)
+eco_a_PATCHES := $(ECO_FIX_PATCH) $(ECO_A_PATCH)
 eco_b_SRC := $(STEP2)/src
 eco_b_PATCHES := $(STEP2_PATCHES)
 # start database and netlist of each stage

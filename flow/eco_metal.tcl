@@ -58,8 +58,10 @@ proc reconnect {name pin net} {
     set iterm [[find_inst $name] findITerm $pin]
     if {$iterm eq "NULL"} { error "$::eco: no pin $name/$pin" }
     set old [$iterm getNet]
-    if {[$iterm isOutputSignal] && ![string match spare_* $name] && ![string match *g_version* $name]} {
-        error "$::eco: $name/$pin drives an existing net; only spare outputs may be connected"
+    # An existing gate's output may move only to a net that nothing drives yet
+    if {[$iterm isOutputSignal] && ![string match spare_* $name] && ![string match *g_version* $name]
+            && [$net getFirstOutput] ne "NULL"} {
+        error "$::eco: $name/$pin would drive a net that has a driver"
     }
     mark_changed $old
     # Spare cells and tie pairs are kept from repair; the edit lifts that for the moment of the change.
@@ -80,6 +82,21 @@ global_route -start_incremental
 set reconnections {}
 source $::env(ECO_PATCH)
 puts "$eco: [llength $reconnections] pins reconnected, [dict size $changed_nets] nets changed"
+
+# every changed net with loads has exactly one driver after the patch
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers } elseif {[$iterm isInputSignal]} { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+    }
+    if {$loads && $drivers != 1} { error "$eco: $name has $drivers drivers after the patch" }
+}
 
 # Shapes of a net's wire by layer, vias by their cut layer
 proc wire_layers {wire} {

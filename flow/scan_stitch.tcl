@@ -163,7 +163,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 odb::dbInst_destroy $driver
             }
         }
-        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+        # A net that outlives the port must not keep its name, or a reader of the DEF that joins
+        # nets by name ties its loads to the chain's output
+        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+            odb::dbNet_destroy $old
+        } elseif {[$old getName] eq [$scan_out getName]} {
+            $old rename "scan_tied_$chain"
+        }
     }
     $scan_out connect $source
     puts "scan: chain $chain, [llength $members] flip-flops, from test_si\[$chain\] to test_so\[$chain\]"

@@ -48,19 +48,39 @@ proc register_class {name} {
     return "other"
 }
 
-# The clear is the gate whose inputs are the control word's valid flag and its bits 7 (a command)
-# and 1 (CLEAR).
+# The clear is the gate on CLEAR's loads whose other input is the command term: the control word's
+# bit 7 (a command) with its valid flag, directly or through one gate.
 set valid [q_net {u_regs.u_control_cdc.destination_valid$_DFF_PP0_}]
 set command [q_net {u_regs.u_control_cdc.destination_data[7]$_DFF_PP0_}]
 set clear_bit [q_net {u_regs.u_control_cdc.destination_data[1]$_DFF_PP0_}]
-set root ""
-foreach iterm [$clear_bit getITerms] {
-    set inst [$iterm getInst]
-    set inputs {}
-    foreach pin [$inst getITerms] { if {[$pin isInputSignal]} { lappend inputs [$pin getNet] } }
-    if {$valid in $inputs && $command in $inputs} { set root $inst }
+
+proc input_nets {inst} {
+    set nets {}
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
+    }
+    return $nets
 }
-if {$root eq ""} { error "clear tree: no gate of valid, command and CLEAR" }
+
+set root ""
+set command_term ""
+foreach iterm [$clear_bit getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register [[$inst getMaster] getName]]} continue
+    foreach net [input_nets $inst] {
+        if {$net eq $clear_bit} continue
+        if {$net eq $command} { set root $inst; continue }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {$command in [input_nets [$driver getInst]]} { set root $inst; set command_term $net }
+    }
+}
+if {$root eq ""} { error "clear tree: no gate of the command term and CLEAR" }
+if {$command_term ne ""} {
+    set driver [[$command_term getFirstOutput] getInst]
+    puts "clear tree: command term [$command_term getName] from [$driver getName] ([[$driver getMaster] getName]) at [place_of $driver]"
+}
 set root_net [output_net $root]
 puts "clear tree: root [$root getName] ([[$root getMaster] getName]) at [place_of $root] drives [$root_net getName]"
 foreach {label net} [list valid $valid command $command CLEAR $clear_bit CLEAR_COUNTS \

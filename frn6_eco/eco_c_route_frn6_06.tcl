@@ -1,4 +1,5 @@
-# ECO C on the routed frn6 database: pin reconnections at spare island 42 and at version bit 0
+# ECO C on route_frn6_06's routed frn6 database, before the defect fix: pin reconnections at spare
+# island 42 and at version bit 0. The current layout takes frn6_eco/eco_c.tcl.
 # Written from frn6_eco/clear_tree.tcl on frn6's final.odb. The clear is remap9987 (nand3 of the
 # control word's valid flag, bit 7 and bit 1) on net6273; its buffer tree feeds the four counters
 # and, through fanout9834, rebuffer3708 and rebuffer6549, the sticky bits.

@@ -46,10 +46,17 @@ reason = "no writable register field lies at bit 4 or above bit 7 (CTRL[4] is re
 
 # clock domain crossings
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "apb_presetn"]
+to = ["u_core_reset_seen.stage1", "u_apb_running_sync.stage1"]
+modes = ["func"]
+reason = "each reset as a level in the other domain, which holds off the registers that read that domain's handshake half before its link reset clears it"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "resets asserted asynchronously and released through frn_reset_sync in each domain"
+reason = "each reset asserted asynchronously in its own domain and released through frn_reset_sync there; it reaches the other domain's link reset only through that domain's synchronized copy"
 
 [[crossing]]
 scheme = "other"

@@ -12,14 +12,14 @@ def = "build/frn6_eco/flow/final.def"
 gds = "build/frn6_eco/flow/final.gds"
 
 # What ECO C keeps from the routed frn6 database: every cell and fill cell in its place, the pins and
-# the clock tree, and every wire and via from Via4 up. The plan held Via3 and Metal4 too, but four
-# nets that the patch changes (the control word's bits 1 and 2, the clear net net6273 and net6549)
-# ran 762 um on Metal4 in 5 segments with 9 Via3 cuts; the stage routes changed nets on Metal1 to
-# Metal3 alone, so those two masks lose these shapes and gain none (run record eco_frn6_01).
+# the clock tree, and every wire and via on TopVia1 and TopMetal1. The plan held Via3 and above, but
+# the control word's bit 2, a net that the patch must load, ran on Metal4 and Metal5 through Via3
+# and Via4; the stage routes changed nets on Metal1 to Metal3 alone, so those four masks lose that
+# net's shapes and gain none (run record eco_frn6_02).
 [frozen]
 start = "build/frn6/flow/final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+layers = ["TopVia1", "TopMetal1"]
 
 # A metal-only change adds, removes, moves and resizes no cell.
 [[goal]]

@@ -744,15 +744,25 @@ proc sweep_dead_cells {} {
 }
 
 # Every existing cell LOCKED around legalization and repair, so that only new cells move
+# The start's cells by the names they have now. A register that the ECO renamed keeps its cell, its
+# place and the clock wire that ends at its pin, so it counts as existing under its new name.
+proc existing_cell_names {} {
+    set names {}
+    foreach name [dict keys $::start_cells] {
+        if {[info exists ::eco_renamed] && [dict exists $::eco_renamed $name]} {
+            set name [dict get $::eco_renamed $name]
+        }
+        dict set names $name 1
+    }
+    return $names
+}
+
 proc lock_existing_cells {{free {}}} {
     set locked {}
-    set added {}
+    set existing [existing_cell_names]
+    foreach inst $free { dict unset existing [$inst getName] }
     foreach inst [$::block getInsts] {
-        if {![dict exists $::start_cells [$inst getName]]} { dict set added [$inst getName] 1 }
-    }
-    foreach inst $free { dict set added [$inst getName] 1 }
-    foreach inst [$::block getInsts] {
-        if {[dict exists $added [$inst getName]]} continue
+        if {![dict exists $existing [$inst getName]]} continue
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -771,8 +781,9 @@ proc hold_existing {{free {}}} {
     set held {}
     set added {}
     set nets $::eco_touched
+    set existing [existing_cell_names]
     foreach inst [$::block getInsts] {
-        if {![dict exists $::start_cells [$inst getName]]} { dict set added [$inst getName] 1 }
+        if {![dict exists $existing [$inst getName]]} { dict set added [$inst getName] 1 }
     }
     foreach net [$::block getNets] {
         if {![dict exists $::start_nets [$net getName]]} { dict set nets [$net getName] 1 }

@@ -384,14 +384,13 @@ changes nothing that the chip routes over.
    * - north pins
      - 101 on Metal4, APB and test ports
    * - scan
-     - eight chains of 1,105 flip-flops (45 spare flip-flops among them),
-       with one lockup latch
+     - eight chains, seven of 1,117 flip-flops and one of 1,114 (48 spare
+       flip-flops among them), with one lockup latch
    * - clock insertion delay
      - mean arrival at the port registers, from the clock port, in the
-       sign-off run of route_frn6_06: ``clk`` 1.366 ns at the slow corner,
-       0.880 ns at typical and 0.608 ns at fast; ``apb_pclk`` 0.671, 0.428
-       and 0.290 ns (release 2.2, route_frn6_05: ``clk`` 1.476, 0.950 and
-       0.659 ns). The timing views carry the same latency
+       sign-off run of route_frn6_07: ``clk`` 1.495 ns at the slow corner,
+       0.958 ns at typical and 0.658 ns at fast; ``apb_pclk`` 0.878, 0.558
+       and 0.380 ns. The timing views carry the same latency
        (their check compares it with the layout at each corner). A chip
        that balances its own tree against ``frn6`` must allow for these
        figures.
@@ -411,13 +410,14 @@ with ``make frn6-check-views``.
 Spare cells and the version field
 ---------------------------------
 
-``frn6`` carries 43 islands of spare cells for later changes in metal (plan, Spare cells and the
+``frn6`` carries 45 islands of spare cells for later changes in metal (plan, Spare cells and the
 metal revision). ``make frn6-spare-figures`` lists each island's place and contents and draws them
 on the layout. Each island holds one each of nand2, nor2, and2, or2, xor2, xnor2, nand2b, nor2b,
 a21oi, o21ai, a22oi, mux2, an inverter, ``sg13g2_buf_1`` and ``sg13g2_buf_2``, an antenna diode
 and a scan flip-flop on ``clk`` (``sg13g2_sdfrbpq_1``), with two tie-high and two tie-low cells
-that hold the gate inputs. Islands 40 and 42, by the APB registers, also hold an ``apb_pclk``
-flip-flop. Instances are named ``spare_ISLAND_KIND_INDEX`` (for example ``spare_42_nand2_0``).
+that hold the gate inputs. Islands 41, 43 and 45, by the APB registers, also hold an
+``apb_pclk`` flip-flop. Instances are named ``spare_ISLAND_KIND_INDEX`` (for example
+``spare_43_nand2_0``).
 
 A change that uses them is a list of pin reconnections on the routed database, made by
 flow/eco_metal.tcl as ECO C's is (frn6_eco/eco_c.tcl). A spare gate's input leaves its tie and

@@ -468,9 +468,10 @@ is asynchronous, release takes two edges of that domain's clock. The other
 domain sees the reset through a two-stage synchronizer, within three edges
 of its own clock. From the edge at which it sees the reset, that domain
 takes no word from either handshake, and only then is its half of each
-handshake cleared. A word arrives through the handshake two of its
-destination's cycles before it is used, so a word that a reset may have
-cleared while it crossed is dropped. A ``CTRL`` or ``CMD`` write that meets
+handshake cleared. Each domain uses a word from a handshake two of its own
+cycles after the word arrives, and only if it has not seen the other reset
+by then, so a word that the other reset may have cleared while it crossed
+is dropped. A ``CTRL`` or ``CMD`` write that meets
 an APB reset is therefore taken whole or lost, and a status snapshot that
 meets a core reset is never read.
 

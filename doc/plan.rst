@@ -999,8 +999,9 @@ byte, since every new setting is empty for the base.
    * - ECO C
      - a planned patch of pin reconnections (frn6_eco/eco_c.tcl), written from the clear tree
        that frn6_eco/clear_tree.tcl reports on the routed netlist. Three spares form the
-       counters' clear from the control word, the counters' branches of the existing clear tree
-       move to it, and the sticky bits keep the old net. Version bit 0 moves to its tie-high
+       counters' clear from the control word and the old clear and drive the existing clear
+       tree, whose old root gate moves to a new net that takes the sticky bits' branches.
+       Version bit 0 moves to its tie-high
    * - metal-only stage
      - flow/eco_metal.tcl: apply the patch, hold every other net's wire as special wires, route
        the changed nets alone on Metal1 to Metal3, then check that no cell changed, routing,
@@ -1009,14 +1010,14 @@ byte, since every new setting is empty for the base.
        patch
    * - held layers
      - the plan holds Via3 and everything above; sign-off's frozen check holds what the stage
-       truly kept (Via4 and above, run record eco_frn6_01)
+       truly kept (TopVia1 and TopMetal1, run record eco_frn6_02)
 
-route_frn6_06 has 43 islands of 21 cells (905 spares, 1.75% of the cells and 1.11% of the cell
-area). Islands of 16 cells and 1% of the cells would not bring every cell within 200 um, and the
-ties take four cells of each island. On the final layout the farthest cells, added by the tree
-and by repair east of bank 0, lie about 250 um from an island.
+route_frn6_07 has 45 islands of 21 cells and three ``apb_pclk`` flip-flops (948 spares, 1.82%
+of the cells and 1.16% of the cell area). Islands of 16 cells and 1% of the cells would not bring
+every cell within 200 um, and the ties take four cells of each island. On the final layout the
+farthest logic cells lie 220 to 233 um from an island of each kind.
 
 The clear that ECO C splits reaches 68 loads, 64 counter bits and four clock gate enables, through
-76 gates and a tree of 12 buffers and an inverter that the flow built. Rather than a new buffer tree, the new term drives
-the counters' existing branches: thirteen pins move, and the tree's three mixed buffers keep
-feeding the sticky bits.
+a tree of buffers and inverters that the flow built, which reaches the sticky bits only at three
+leaves. Rather than a new buffer tree, the new term drives the whole existing tree, and those
+three leaves move to the old clear: fourteen pins move in all.

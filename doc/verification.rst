@@ -280,9 +280,8 @@ Not covered
 
 The bench does not run a particle longer than 65,536 cycles (the too-long
 flag), ``test_mode`` or scan shift. The second stepping has runs of its own
-(see `Second stepping`_). A particle whose accumulator and merge raises both
-saturate is avoided, because the specification does not say whether
-SAT_COUNT counts it once or twice. Closing sums reach bit 77 at most, since
+(see `Second stepping`_). No run makes a particle whose accumulator and merge
+raises both saturate, which ``SAT_COUNT`` counts twice. Closing sums reach bit 77 at most, since
 bits 78 to 80 take particles of 16,384 to 65,535 cycles.
 
 Two mutants of the sign-off's control draw survive (``u_merge.taken``
@@ -311,6 +310,12 @@ the step2 copy), and CI runs them with their faults. They run again on
 proofs-frn6``, in CI with its faults): the miters of the merge are the
 same module, and the reader check flattens the six-lane block. ECO B's
 mask and drain in the child FIFOs lie outside both proofs.
+
+A third survivor, ``u_apb_running_sync.stage1`` without its reset, came
+with the defect fix (Defect fixes, below), and no proof covers it: the stage
+samples ``apb_presetn`` at every edge, so without its reset ``apb_running``
+only rises one edge earlier after a core reset, before any control word can
+have arrived.
 
 ``make proofs-faults`` shows the same proofs catching the merge's ``flit``
 and ``pid_count`` without their resets, and the reader check catching a
@@ -885,7 +890,8 @@ route_frn6_06, the layout with spare cells, version tie pairs and decap fill, pa
 the working build of commit 35e06f0 (30 checks, its seven planted faults caught; the late uplink
 register is no longer planted, since it tested sign-off's own clocks check), and its own scripts
 and views' check passed (views within +1.9 ps). Its gatesim ran the ten runs on both netlists
-with the spare cells in place.
+with the spare cells in place. route_frn6_07, the same with the defect fix, passed sign-off (30
+checks) and its own scripts and views' check in the working build.
 
 The flow's hold is set against sign-off's by ``make frn6-hold-gap``
 (scripts/hold_gap.tcl, scripts/hold_gap_compare.tcl). It is a measurement
@@ -1006,10 +1012,11 @@ The metal-only stage (flow/eco_metal.tcl) proves nothing by itself: the final ne
 equal to ``frn6``'s RTL with both of ``frn6_eco``'s patches (``make frn6_eco-equivalence``), and
 sign-off's equiv check compares it with the resynthesized RTL of ``frn6_eco``, register by
 register. The stage fails on a changed net over the fanout limit of 8 or past 85% of its
-capacitance or 90% of its slew limit; it did so on the first patch, whose new clear drove 13 pins,
-as sign-off's electrical check did. Sign-off's frozen check compares the final DEF with
+capacitance or 90% of its slew limit; it did so on the first patch for route_frn6_06, whose new
+clear drove 13 pins, as sign-off's electrical check did. It also fails on a changed net with loads
+and not exactly one driver. Sign-off's frozen check compares the final DEF with
 ``frn6``'s: base layers, placement, ports, pins, pin order, outline, clock tree, and the wires and
-vias of Via4 and above. The own scripts run on ``frn6_eco`` as on ``frn6`` (``make
+vias of TopVia1 and TopMetal1. The own scripts run on ``frn6_eco`` as on ``frn6`` (``make
 frn6_eco-signoff-scripts``), with the clock wire check against ``frn6``'s layout in place of
 ``step1``'s.
 

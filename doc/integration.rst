@@ -262,8 +262,8 @@ Scan
 ^^^^
 
 The block has eight scan chains on ``test_si[7:0]`` and ``test_so[7:0]``.
-In ``step1`` seven hold 904 flip-flops and one 903, and in ``step2`` chain 5
-holds 906. ``test_se`` selects shift and is also the test enable of every
+In ``step1`` seven hold 916 flip-flops and one 909, and in ``step2`` chain 5
+holds 918. ``test_se`` selects shift and is also the test enable of every
 clock gate. ``test_mode`` = 1 drives every reset straight from its port,
 bypassing the synchronizers. Shift runs at 25 MHz on both clocks, with
 ``constraints/frn_shift.sdc``, and one lockup latch sits where a chain passes
@@ -340,7 +340,7 @@ ports:
        ``CTRL[7:5]``), cut from the routed ``step1`` database; ``INFO``
        reads version 2. Its new flip-flops hang on existing clock leaves
        and sit in existing scan chains, so one chain is longer than in
-       ``step1`` (chain 5 holds 906 flip-flops against 904)
+       ``step1`` (chain 5 holds 918 flip-flops against 916)
 
 Six-lane derivative
 -------------------

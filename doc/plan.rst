@@ -545,7 +545,7 @@ built with at most 6 sinks (section Clock tree), and ``make clock-figures``
 counts 611 spare sinks on the 150 leaves of the merge's registers in route_04,
 at least 2 on each. Each new flip-flop joins the scan chain of its nearest
 neighbour, between two of its flip-flops, so that chain grows by one or two
-and the others keep their lengths (in ``step2`` chain 5 holds 906 flip-flops, and the others 904, or 903 for chain 7, as in ``step1``).
+and the others keep their lengths (in ``step2`` chain 5 holds 918 flip-flops, and the others 916, or 909 for chain 7, as in ``step1``).
 
 Budget
 ^^^^^^
@@ -957,7 +957,7 @@ answers each.
 #. The density of the west pins.
 #. About a third more power through the same grid. ``step1`` drops
    0.047% of the supply.
-#. Scan chains of about 1,100 flip-flops, against 904 in ``step1``.
+#. Scan chains of about 1,100 flip-flops, against 916 in ``step1``.
 
 Spare cells and the metal revision
 ----------------------------------

@@ -39,6 +39,11 @@ the first flit. Without the fix::
 With the fix the credit is judged against the count plus the flits between the read and
 ``up_valid``: 256 flits leave, ``UP_ERR`` is 1, and credits at +1 and +2 count.
 
+``step1``'s bench takes one test a run and already has twelve runs, the most that sign-off
+allows, so there the two runs go ahead of ``model_cases`` in its run (``+also=``). On ``step1``'s
+RTL without the fix that run fails with the same 32 errors (``BENCH FAIL model_cases: 32 errors,
+first: host_open idle, write at h+4 ...``); the other levels give the two runs a run of their own.
+
 Resets that cross at assertion
 ------------------------------
 

@@ -18,3 +18,8 @@ route_frn6_05,2026-12-25,9775ac5,signoff,1.377,0.00,0.070,0,0,957267,50687
 fill_frn6_01,2026-12-25,902069a,finish,1.395,0.00,0.051,0,0,,
 route_frn6_06,2026-12-26,35e06f0,signoff,1.346,0.00,0.088,0,0,967868,51811
 eco_frn6_01,2026-12-26,3b779e8,signoff,1.346,0.00,0.088,0,0,967868,51811
+route_05,2026-12-26,e9b17fa,signoff,1.504,0.00,0.104,0,0,787506,41530
+eco_06_first,2026-12-26,2dfbab6,eco,1.300,0.00,0.090,0,9,,
+eco_06,2026-12-26,e9b17fa,signoff,1.308,0.00,0.101,0,0,793076,42023
+route_frn6_07,2026-12-26,e9b17fa,signoff,1.376,0.00,0.083,0,0,975988,52105
+eco_frn6_02,2026-12-26,e9b17fa,signoff,1.376,0.00,0.083,0,0,975988,52105

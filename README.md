@@ -147,6 +147,10 @@ Open, and weaknesses found on the way:
   twelve `apb_pclk` cycles after a core reset (eight before). The host
   port's `host_valid` now reaches the lane control's open, and that path
   leads at the typical and fast corners of `step1` (typical +2.700 ns).
+- The reset and handshake scheme that the fix brings (level synchronizers
+  of each reset, words used two cycles after they arrive) changes the
+  plan's clocking, and it has not had a review of its own in the design
+  review document; the gate-level check and the bench are its only tests.
 - The locked bench's own models still hold the old behaviour in two
   places (a host write in the cycle before an open taken as too late, and
   an uplink credit at 256 counted when a flit leaves); the new runs

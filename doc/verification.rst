@@ -938,7 +938,11 @@ release 2.2 and its documents) on an otherwise idle machine. With
 (``make ci-frn6_eco-function``), its 17 steps passed in 15 minutes 25
 seconds (commit 7434d7f), beside the own scripts of two layouts, and in
 15 minutes 35 seconds (commit 1dd8c96), beside the builds of a clean-clone
-``make signoff``. An
+``make signoff``. With the gate-level reset-crossing check added after
+placement (``make check-reset-cross``), its 18 steps passed in 22 minutes
+52 seconds (commit e9b17fa), beside three sign-off runs, and in 26 minutes 9
+seconds (commit 599ce41) on an otherwise idle machine, over the 20 minutes
+that CI aims at. An
 earlier clone of commit d683997 failed one step, ``frn6``'s mutant
 proofs, whose read of the RTL did not know the new tie pair wrapper; the
 version patch now lists it and the proof reads models of the two tie

@@ -126,6 +126,9 @@ below.
 
 Open, and weaknesses found on the way:
 
+- CI (`bash .ci/run`, 18 steps) passed in 26 minutes on an otherwise idle
+  machine (commit 599ce41), over the 20 minutes it aims at, since the
+  gate-level reset-crossing check joined it.
 - No release run: the four sign-off runs, own scripts and views' checks
   above ran in the working build; `make signoff` and `make
   signoff-release` from a clean checkout were not run on this commit.

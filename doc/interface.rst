@@ -443,7 +443,7 @@ Status registers are snapshots that the core sends continuously. A read
 returns a snapshot at most ten ``apb_pclk`` cycles old. An event in the
 same cycle as ``CMD.CLEAR`` is counted after the clear, so it is not lost.
 A write to a core register that is still waiting when either reset is
-asserted ends with ``apb_pslverr``. After a core reset the APB domain
+asserted ends with ``apb_pslverr``. When ``rst_n`` falls, the APB domain
 learns of it within three ``apb_pclk`` edges (Resets), and a write whose
 snapshot of its effect arrives before then ends normally.
 
@@ -493,9 +493,12 @@ meets a core reset is never read.
        flight are lost, and the board must reset the core domain of every
        chip in the tree together (DR1) and rewrite every chip's this-step
        bank before it restarts the step, because the role is back at
-       bank0. An APB access to a core register during the reset, and until
-       the first status snapshot after it, completes with ``apb_pslverr``
-       and no effect; ``INFO`` still reads.
+       bank0. An APB access to a core register whose setup phase begins
+       after the APB domain has seen the reset (at most three ``apb_pclk``
+       edges after ``rst_n`` falls), and until the first status snapshot
+       after the release, completes with ``apb_pslverr`` and no effect; a
+       read set up earlier may return the last snapshot. ``INFO`` still
+       reads.
    * - ``apb_presetn`` alone
      - Clears the APB domain and the core's half of the two handshakes. The
        core keeps ``CTRL`` and runs on. An APB access cannot be made while
@@ -874,9 +877,7 @@ usual, and a sticky bit that was set stays set. The bits act independently:
      - cleared, then set by that cycle's events
 
 ``SWAP`` may be set in the same write and acts as it does alone. A write of
-``CMD`` follows the reset rules of every core register: during a core
-reset, and until the first status snapshot after it, it completes with
-``apb_pslverr`` and has no effect, and the counters read 0 after a core
-reset. An APB reset alone keeps the counters and the sticky bits, and the
+``CMD`` follows the reset rules of every core register (Resets), and the
+counters read 0 after a core reset. An APB reset alone keeps the counters and the sticky bits, and the
 first write of ``CMD`` after it acts normally once the first snapshot has
 arrived.

@@ -268,7 +268,7 @@ include tests/reset/reset.mk
 include scripts/density.mk
 include scripts/hold.mk
 
-# bounded and inductive proofs that the two surviving mutants are invisible at the ports
+# bounded and inductive proofs that the surviving mutants are invisible at the ports
 include tests/formal/formal.mk
 
 # the second stepping: patched sources, ECO A and ECO B on the routed step1 database
@@ -289,7 +289,7 @@ clean-flow:
 # their fault cases, equivalence of the placed netlist and sign-off's early checks; the same for frn6,
 # and sign-off's function checks on frn6_eco's sources.
 CI_STEPS := ci-function ci-step2 proofs-step2 proofs place check-reset-cross check-floorplan check-floorplan-faults equivalence early \
-	$(FRN6_CI_STEPS) ci-frn6_eco-function
+	$(FRN6_CI_STEPS) ci-frn6_eco-function proofs-frn6_eco
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \

@@ -312,10 +312,31 @@ same module, and the reader check flattens the six-lane block. ECO B's
 mask and drain in the child FIFOs lie outside both proofs.
 
 A third survivor, ``u_apb_running_sync.stage1`` without its reset, came
-with the defect fix (Defect fixes, below), and no proof covers it: the stage
-samples ``apb_presetn`` at every edge, so without its reset ``apb_running``
-only rises one edge earlier after a core reset, before any control word can
-have arrived.
+with the defect fix (Defect fixes, below). It is proved invisible at the
+ports on all four levels (``make proofs``, and ``make proofs-frn6_eco`` on
+``frn6_eco``'s sources, both in CI). The miter holds two copies of the
+block's reset synchronizers, both level synchronizers and the register
+block, which yosys cuts from the flattened top of each level at the
+registers' inputs from the core, and the copies share every input. The same
+run checks structurally that the rest of the block reads only the compared
+outputs (``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``core_rst_n``,
+``root``, ``child_enable``, ``swap_request``, and ``child_mask`` from the
+second stepping on), and that no running flag or handshake reset leaves the
+cut. K-induction on smtbmc with z3 proves the outputs equal from free start
+states after a power-on reset, with free and independent clocks and no
+assumption on the APB master or the core's inputs. Each reset is assumed to
+span at least three ``clk`` edges and one ``apb_pclk`` edge, less than the
+40 ns minimum gives. With two ``clk`` edges the mutant can be seen: an APB
+reset that starts in the first ``clk`` cycle after a core reset lets the
+mutant release the core half of the handshakes one edge early, and a core
+register read then answers without ``apb_pslverr`` one cycle sooner. The
+reach task shows that the states in which the copies differ are reachable,
+among them ``apb_presetn`` falling within two ``clk`` edges after the core
+reset ends. The proof's fault, ``apb_running`` taken from the first stage,
+is caught at step 39 by the port comparison alone: a ``CTRL`` write that
+meets an APB reset is dropped. To end within a minute, that bounded run
+makes both clocks rise in every step, which removes traces but adds none.
+The proof models no metastability.
 
 ``make proofs-faults`` shows the same proofs catching the merge's ``flit``
 and ``pid_count`` without their resets, and the reader check catching a

@@ -608,3 +608,71 @@ described in Force reduction node: verification, Metal revision.
      - lesser
      - The outline goal is in the locked limits, and ``signoff/frn6.toml`` no longer carries a copy.
      - ``signoff lock``; check goals on both levels
+
+Review of the reset crossings
+-----------------------------
+
+The reset and handshake scheme of the defect fix (plan, Clocks and resets, and interface, Resets)
+was read against the register RTL and the block's reset wiring, with the clocks at their rated
+frequencies (``clk`` period 8.695 ns, ``apb_pclk`` 20 ns) and every reset at its minimum length
+of 40 ns. No case was found that fails within the specification. Two of the margins come from the
+minimum reset length alone, so they are listed with their size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RC1
+     - A core reset clears the core half of both handshakes at once, and the APB half only once
+       ``core_running`` has fallen. If the core half were released first, its request synchronizer
+       would take the APB half's last control word again, and a repeated ``CMD.SWAP`` would toggle
+       the role after the reset.
+     - medium
+     - No change. The APB half is cleared at most 40 ns after ``rst_n`` falls (two ``apb_pclk``
+       edges, and with a late first stage the fall lies at the first edge), plus the reset tree's
+       delay. The core half's synchronizer first samples at the third ``clk`` edge after ``rst_n``
+       rises, at least 57.4 ns after the fall. The margin is 17.4 ns less the reset tree's delay,
+       and it exists because ``rst_n`` stays low for 40 ns (integration, Resets).
+     - ``make check-reset-cross`` (every reset at 40 ns, reset tree skew 0 to 3 ns, first stages
+       that resolve late, 16 phases of the two clocks)
+   * - RC2
+     - The same for an APB reset: if ``apb_presetn`` rose before ``apb_running`` had fallen, the
+       core half would keep its state while the APB half restarts, and the core would take the
+       cleared word as a write of 0 to ``CTRL``.
+     - medium
+     - No change. ``apb_running`` falls at most two ``clk`` edges (17.4 ns) after ``apb_presetn``,
+       which stays low for 40 ns, so the core half is cleared at least 22.6 ns before the APB reset
+       can end.
+     - ``make check-reset-cross``
+   * - RC3
+     - A reset of the sending side clears its request and held word at once, so the receiving side
+       can take the toggle together with a partly cleared word.
+     - serious
+     - The receiving side uses a word at the sixth edge of its clock after the toggle at the
+       earliest (two synchronizer stages, the capture, two arrival stages), and the other side's
+       running level has fallen by the second edge, or the third after a late first stage, so the
+       word is dropped. This was the third defect.
+     - ``make check-reset-cross``: 594 of 18,992 cases fail on the netlist without the fix, none of
+       26,672 with it; a copy that uses the control word one cycle early fails 45, only with late
+       first stages (verification, Defect fixes)
+   * - RC4
+     - An APB reset that ends while ``rst_n`` is still low clears ``u_core_reset_seen``, so
+       ``core_running`` reads 1 and the APB half is released for about two ``apb_pclk`` cycles
+       before the synchronizer shows the core reset again.
+     - lesser
+     - No change. The core half is in reset, so no snapshot arrives, and without a snapshot every
+       core register access ends with ``apb_pslverr``, so no control word is loaded.
+     - this reading only; no test overlaps the two resets in this order
+   * - RC5
+     - Without its reset, the first stage of ``u_apb_running_sync`` (sign-off's surviving mutant)
+       lets ``apb_running`` rise one ``clk`` edge early after a core reset, and if ``apb_presetn``
+       falls in that edge the core half's reset asserts up to two edges late.
+     - lesser
+     - No change. No control word can have arrived in those edges.
+     - ``make proofs`` on every level: the mutant is invisible at the ports when each reset spans
+       three ``clk`` edges, and visible with two (verification, Not covered)

@@ -1077,11 +1077,12 @@ Each has a test that failed on the RTL without the patch and passes with it.
        registers sampled it
      - ``make check-reset-cross``: gate-level simulation of the synthesized netlist with each reset
        flip-flop's clear delayed by 0 to 3 ns (drawn per instance and seed,
-       tests/reset/frn_reset_skew.sv); each reset alone at every 0.125 or 0.25 ns across a
-       ``CTRL`` write, a ``CMD.SWAP`` write and a ``CTRL`` read, 4 to 16 seeds
-     - 465 of 14,576 cases fail: ``CTRL`` a mix of old and new or ``ROOT`` alone after an APB
+       tests/reset/frn_reset_skew.sv) and late resolution of every first stage of a crossing;
+       each reset alone across a ``CTRL`` write, a ``CMD.SWAP`` write and a ``CTRL`` read, at 16
+       phases of the two clocks
+     - 594 of 18,992 cases fail: ``CTRL`` a mix of old and new or ``ROOT`` alone after an APB
        reset, writes ended without ``apb_pslverr`` after a core reset, reads of 0 with OKAY; with
-       the patch 0 of 22,896 fail
+       the patch 0 of 26,672 fail
 
 The two bench runs share a run with ``model_cases`` in ``step1`` (``+also=``), whose bench takes
 one test a run and has twelve runs already, and have a run of their own in the other levels. The
@@ -1091,9 +1092,23 @@ at 256 when a flit leaves in the same cycle. The existing ``host`` run passes wi
 the open now waits for the write.
 
 The gate-level check runs in CI after placement, on build/flow/synth.v, in four single-threaded
-simulations (about 200 s). It stops the clocks and applies both resets before each case, so
-every case starts from the same clock phase; it models no gate delay and no metastability, so
-the mend's margin against a synchronizer that resolves late rests on the design argument in the
-plan (Clocks and resets): a word is taken two cycles after it arrives, and the
-other side's running flag needs at most three edges to show a reset. The check also sweeps only
-``CTRL`` reads, with no traffic, so its counter checks see zeros.
+simulations (about 210 s). Each case starts ``apb_pclk`` at one of 16 phases against ``clk``,
+0.543 ns apart, and core-reset reads start up to three APB periods before ``apb_psel``, with a
+check that a read set up after the APB domain has seen the reset ends with ``apb_pslverr``.
+
+Every first stage of a crossing may resolve late. A first stage is a flip-flop whose D comes from
+the other clock or from a reset input: the first stages of the four reset synchronizers at release,
+of the two level synchronizers and of the four handshake synchronizers, and the 89 registers that
+capture a handshake's word, 99 in all. A pass over the netlist (tests/reset/late_flops.tcl) finds
+every such register and fails if one is missing from the check's list or also samples its own
+clock. When a first stage's input changes less than 2 ns before its clock edge, it takes the old
+or the new value at random, drawn per case so that a case repeats exactly. A change in the time
+step of the edge itself does not count, so with gates of no delay every same-domain path stays
+out. The fixed netlist passes all 26,672 cases with and without late resolution, and the netlist
+without the fix fails 594 either way. Two copies of the fixed RTL show that late resolution matters:
+one that uses the control word one cycle after it arrives fails 45 cases (``CTRL`` a mix of old
+and new after an APB reset within 2 ns of the capturing edge), and one that uses the snapshot one
+cycle early fails 4 cases by default and 111 of 25,344 in a longer run aimed at that read (a read
+set up two APB edges after ``rst_n`` fell returns a partly cleared snapshot with OKAY); neither
+fails without late resolution. The check models no gate delay, runs no traffic, so its counter
+checks see zeros, and reads only ``CTRL`` and ``STATUS``.

@@ -1,4 +1,5 @@
-// One reset alone during a core register access, on the netlist with a skewed reset tree
+// One reset alone during a core register access, on the netlist with a skewed reset tree and
+// first stages that can resolve late
 `timescale 1ns/1ps
 
 module frn_reset_cross_tb;
@@ -28,14 +29,18 @@ module frn_reset_cross_tb;
   typedef enum {CTRL_WRITE, SWAP_WRITE, CTRL_READ} access_t;
 
   // settings
-  real skew = 3.0;
-  int  delivery_seeds = 16;
-  real delivery_step = 0.125;
-  int  waiting_seeds = 4;
-  real waiting_step = 0.25;
-  int  expected_flops = -1;
-  int  poll_limit = 24;
-  bit  trace = 1'b0;
+  real   skew = 3.0;
+  real   late_window = 2.0;
+  int    phases = 16;
+  int    delivery_seeds = 2;
+  real   delivery_step = 0.125;
+  int    waiting_seeds = 1;
+  real   waiting_step = 1.0;
+  string only_sweeps = "";
+  int    expected_flops = -1;
+  int    expected_first_stages = -1;
+  int    poll_limit = 24;
+  bit    trace = 1'b0;
 
   logic        clk = 1'b0;
   logic        apb_pclk = 1'b0;
@@ -84,8 +89,12 @@ module frn_reset_cross_tb;
   );
 
   // Clocks
-  // Both stop low between cases and start again at one phase, so every case repeats its
-  // calibration run exactly up to the reset.
+  // Both stop low between cases and start again at the phase of the case, so every case repeats
+  // its calibration run exactly up to the reset. Phase p of N starts apb_pclk p/N of a clk period
+  // later than phase 0.
+  int  phase = 0;
+  real apb_delay = 0.0;
+
   always begin
     wait (clocks_on);
     #(CLK_HALF) clk = 1'b1;
@@ -94,9 +103,17 @@ module frn_reset_cross_tb;
 
   always begin
     wait (clocks_on);
-    #(APB_HALF) apb_pclk = 1'b1;
-    #(APB_HALF) apb_pclk = 1'b0;
+    #(apb_delay);
+    while (clocks_on) begin
+      #(APB_HALF) apb_pclk = 1'b1;
+      #(APB_HALF) apb_pclk = 1'b0;
+    end
   end
+
+  function automatic void set_phase(int value);
+    phase = value;
+    apb_delay = $rtoi(value * CLK_PERIOD / phases * 1000.0 + 0.5) / 1000.0;
+  endfunction
 
   // Cases and failures
   int    cases = 0;
@@ -106,6 +123,7 @@ module frn_reset_cross_tb;
   bit    case_failed;
   bit    quiet_case;
   int    unknown_outputs;
+  int    late_cases = 0;
 
   function automatic void fail(string text);
     if (quiet_case)
@@ -247,12 +265,13 @@ module frn_reset_cross_tb;
     if (in_transfer)
       reset_in_transfer = 1'b1;
 
-  // Both resets at one phase of the restarted clocks, then CTRL set to its starting value.
+  // Both resets at the phase of the restarted clocks, then CTRL set to its starting value.
   // An extra write of CMD 0, which has no effect, flips the parity of the control handshake's
   // toggle and of the write toggle.
   task automatic restart(input int unsigned seed, input bit parity, input logic [31:0] ctrl_start);
     logic [31:0] ctrl;
     clocks_on = 1'b0;
+    frn_reset_skew::late_window = 0.0;
     #30;
     checking = 1'b0;
     frn_reset_skew::seed = seed;
@@ -295,12 +314,16 @@ module frn_reset_cross_tb;
       fail("a read of STATUS or a counter ended with an error after the snapshot had arrived");
   endtask
 
-  // Calibration results by parity, in ns from the start of the access
+  // Calibration results of the phase by parity, in ns from the start of the access
   real answered_at [2][3];
   real taken_at [2][2];
 
-  // One case: the access starts at a fixed phase and the reset falls offset ns later.
-  // An offset below zero runs without a reset. Seed 0 has no skew.
+  // One case: the access starts at a fixed phase and the reset falls offset ns later. A read
+  // starts three APB periods later than a write, so that its reset can fall ahead of PSEL. An
+  // offset of NO_RESET runs without a reset. Seed 0 has no skew.
+  localparam real NO_RESET = -1.0e6;
+  localparam int  READ_LEAD = 3;
+
   real access_answer;
 
   task automatic run_case(input reset_t which, input access_t access, input real offset, input int unsigned seed,
@@ -310,27 +333,40 @@ module frn_reset_cross_tb;
     bit          access_error;
     bit          access_aborted;
     logic [31:0] access_data;
+    real         lag_allowed;
+    bit          resets;
+    real         lead;
 
-    if (offset < 0.0)
-      case_name = $sformatf("%s without a reset", access_name(access));
+    resets = (offset > NO_RESET);
+    lead = (access == CTRL_READ) ? READ_LEAD * APB_PERIOD : 0.0;
+    if (!resets)
+      case_name = $sformatf("%s without a reset, phase %0d", access_name(access), phase);
     else
-      case_name = $sformatf("%s %s, reset at %0.3f ns, seed %0d", which == APB_RESET ? "apb_presetn" : "rst_n",
-                            access_name(access), offset, seed);
+      case_name = $sformatf("%s %s, reset at %0.4f ns, seed %0d, phase %0d",
+                            which == APB_RESET ? "apb_presetn" : "rst_n", access_name(access), offset, seed, phase);
     case_failed = 1'b0;
     quiet_case = quiet;
     unknown_outputs = 0;
     restart(seed, parity, (access == CTRL_READ) ? CTRL_NEW : CTRL_OLD);
     next_edge();
 
+    // First stages resolve late from here on, so that the case starts as calibrated.
+    frn_reset_skew::case_seed = frn_reset_skew::name_hash(case_name);
+    frn_reset_skew::case_start = $realtime;
+    frn_reset_skew::late_in_case = 0;
+    frn_reset_skew::late_window = (seed == 0) ? 0.0 : late_window;
     reset_in_transfer = 1'b0;
     fork
-      case (access)
-        CTRL_WRITE: transfer(1'b1, ADDRESS_CTRL, CTRL_NEW);
-        SWAP_WRITE: transfer(1'b1, ADDRESS_CMD, CMD_SWAP);
-        default:    transfer(1'b0, ADDRESS_CTRL, '0);
-      endcase
-      if (offset >= 0.0) begin
-        #(offset);
+      begin
+        #(lead);
+        case (access)
+          CTRL_WRITE: transfer(1'b1, ADDRESS_CTRL, CTRL_NEW);
+          SWAP_WRITE: transfer(1'b1, ADDRESS_CMD, CMD_SWAP);
+          default:    transfer(1'b0, ADDRESS_CTRL, '0);
+        endcase
+      end
+      if (resets) begin
+        #(lead + offset);
         if (which == APB_RESET)
           apb_presetn = 1'b0;
         else
@@ -340,35 +376,35 @@ module frn_reset_cross_tb;
         rst_n = 1'b1;
       end
     join
-    access_answer = answer_edge - transfer_start;
+    access_answer = (answer_edge < 0.0) ? -1.0 : answer_edge - transfer_start;
     access_error = answered_error || timed_out;
     access_aborted = aborted;
     access_data = answered_data;
     next_edge();
 
-    if (which == APB_RESET || offset < 0.0) begin
+    if (which == APB_RESET || !resets) begin
       // The core keeps CTRL and runs on: the write is taken whole or lost.
       read_outcome(1'b1);
-      if (offset < 0.0 && (access_error || access_aborted || answer_edge < 0.0))
+      if (!resets && (access_error || access_aborted || answer_edge < 0.0))
         fail("the access did not complete without a reset");
       case (access)
         CTRL_WRITE:
           if (final_ctrl !== CTRL_OLD && final_ctrl !== CTRL_NEW)
             fail($sformatf("CTRL reads %h, neither the old %h nor the new %h", final_ctrl, CTRL_OLD, CTRL_NEW));
-          else if (offset < 0.0 && final_ctrl !== CTRL_NEW)
+          else if (!resets && final_ctrl !== CTRL_NEW)
             fail($sformatf("CTRL reads %h after its write", final_ctrl));
         SWAP_WRITE:
           if (final_ctrl !== CTRL_OLD)
             fail($sformatf("CTRL reads %h after CMD SWAP, it was %h", final_ctrl, CTRL_OLD));
         default:
-          if (offset < 0.0 && access_data !== CTRL_NEW)
+          if (!resets && access_data !== CTRL_NEW)
             fail($sformatf("CTRL read %h, written %h", access_data, CTRL_NEW));
       endcase
       if (final_status[STATUS_SWAP_PENDING] !== 1'b0)
         fail($sformatf("STATUS %h: a swap is still pending", final_status));
       if (final_status[STATUS_ROLE] !== 1'b0 && !(access == SWAP_WRITE && final_status[STATUS_ROLE] === 1'b1))
         fail($sformatf("STATUS %h: ROLE changed without a swap", final_status));
-      if (offset < 0.0 && access == SWAP_WRITE && final_status[STATUS_ROLE] !== 1'b1)
+      if (!resets && access == SWAP_WRITE && final_status[STATUS_ROLE] !== 1'b1)
         fail($sformatf("STATUS %h: CMD SWAP did not swap the banks", final_status));
       if (final_status[8:3] !== '0)
         fail($sformatf("STATUS %h: a sticky bit is set", final_status));
@@ -378,14 +414,20 @@ module frn_reset_cross_tb;
     end else begin
       // A waiting write ends with an error. The APB side may see rst_n up to two edges late
       // through a synchronizer, so OKAY is accepted only if the edge that raised apb_pready came
-      // at most two periods after rst_n fell.
-      if (access != CTRL_READ && reset_in_transfer && !access_error
-          && offset < answered_at[parity][access] - 3.0 * APB_PERIOD)
+      // at most two periods after rst_n fell, or up to the late window more when a first stage
+      // resolved late in the case.
+      lag_allowed = 2.0 * APB_PERIOD + ((frn_reset_skew::late_in_case > 0) ? late_window : 0.0);
+      if (access != CTRL_READ && reset_in_transfer && !access_error && !access_aborted && access_answer >= 0.0
+          && access_answer - APB_PERIOD - offset > lag_allowed)
         fail($sformatf("the write ended with OKAY, although rst_n fell %0.3f ns before apb_pready rose",
-                       answered_at[parity][access] - APB_PERIOD - offset));
-      if (access == CTRL_READ && reset_in_transfer && !access_error && access_data !== CTRL_NEW)
+                       access_answer - APB_PERIOD - offset));
+      // A read that rst_n meets returns the last snapshot or an error, and a read set up after the
+      // APB side has seen rst_n returns an error.
+      if (access == CTRL_READ && offset < access_answer && !access_error && access_data !== CTRL_NEW)
         fail($sformatf("the read of CTRL during the reset returned %h with OKAY, the snapshot held %h",
                        access_data, CTRL_NEW));
+      if (access == CTRL_READ && !access_error && APB_PERIOD - DRIVE - offset > lag_allowed)
+        fail($sformatf("the read set up %0.3f ns after rst_n fell ended with OKAY", APB_PERIOD - DRIVE - offset));
 
       // the core reset clears CTRL and the role, whatever the access did
       read_outcome(1'b0);
@@ -405,11 +447,14 @@ module frn_reset_cross_tb;
         fail($sformatf("CTRL reads %h after the next write of %h", data, CTRL_AFTER));
     end
 
-    if (counted)
+    if (counted) begin
       cases++;
+      if (frn_reset_skew::late_in_case > 0)
+        late_cases++;
+    end
   endtask
 
-  // Calibration, without skew
+  // Calibration, without skew or late resolution
   // The access alone gives the time of its answer. The earliest APB reset after which the write
   // is still applied is found by bisection. It lies just before the clk edge at which the core
   // takes the write, or as much earlier as the core's view of the APB reset lags.
@@ -418,7 +463,7 @@ module frn_reset_cross_tb;
     real high;
     bit  taken;
     printed = 0;
-    run_case(APB_RESET, access, -1.0, 0, parity, 1'b0, 1'b0);
+    run_case(APB_RESET, access, NO_RESET, 0, parity, 1'b0, 1'b0);
     answered_at[parity][access] = access_answer;
     if (case_failed)
       return;
@@ -436,58 +481,117 @@ module frn_reset_cross_tb;
         low = (low + high) / 2.0;
     end
     taken_at[parity][access] = high;
-    $display("calibration: %s, parity %0d: answered %0.3f ns after PSEL rose, taken unless apb_presetn falls before %0.3f ns",
-             access_name(access), parity, answered_at[parity][access], taken_at[parity][access]);
   endtask
 
-  // A sweep runs an access with the reset at every offset of a window, for each seed. The whole
-  // window runs from PSEL to the answer, the delivery window over the clk cycle before the write
-  // is taken. The offsets keep off the edges of both clocks. Even seeds use the other parity.
-  // Shards of one sweep take every shards-th case.
-  int shard = 0;
-  int shards = 1;
-  int case_index = 0;
-
-  task automatic sweep(input reset_t which, input access_t access, input bit delivery, input real step,
-                       input int seeds);
-    int  group_cases = cases;
-    int  group_failures = failures;
-    bit  parity;
-    real first;
-    real last;
-    printed = 0;
-    for (int seed = 1; seed <= seeds; seed++) begin
-      parity = (seed % 2 == 0);
-      if (delivery) begin
-        first = taken_at[parity][access] - CLK_PERIOD - 0.5 + step / 4.0;
-        last = taken_at[parity][access] + 0.5;
-      end else begin
-        first = step / 4.0;
-        last = answered_at[parity][access];
-      end
-      for (int k = 0; first + k * step <= last; k++) begin
-        if (case_index % shards == shard)
-          run_case(which, access, first + k * step, seed, parity);
-        case_index++;
-      end
+  task automatic calibrate_phase(input int value);
+    int failures_before = failures;
+    set_phase(value);
+    for (int parity = 0; parity < 2; parity++)
+      for (int access = CTRL_WRITE; access <= CTRL_READ; access++)
+        calibrate(parity, access_t'(access));
+    $display("calibration: phase %0d, apb_pclk %0.3f ns later: %s, %s", phase, apb_delay,
+             $sformatf("writes answered %0.3f and %0.3f ns after PSEL rose", answered_at[0][CTRL_WRITE],
+                       answered_at[1][CTRL_WRITE]),
+             $sformatf("taken unless apb_presetn falls before %0.3f and %0.3f ns (CMD SWAP %0.3f and %0.3f), parity 0 and 1",
+                       taken_at[0][CTRL_WRITE], taken_at[1][CTRL_WRITE], taken_at[0][SWAP_WRITE],
+                       taken_at[1][SWAP_WRITE]));
+    if (failures > failures_before) begin
+      $display("reset-cross: calibration failed at phase %0d, no sweep run", phase);
+      $fatal(1, "calibration failed");
     end
-    $display("sweep: %s alone, %s, %s, by %0.3f ns, %0d seeds: %0d cases, %0d failures",
-             which == APB_RESET ? "apb_presetn" : "rst_n", access_name(access),
-             delivery ? "the clk cycle before it is taken" : "the whole access", step, seeds,
-             cases - group_cases, failures - group_failures);
   endtask
+
+  // A sweep runs an access with the reset at every offset of a window, for each seed of a phase.
+  // The delivery window runs over the clk cycle before the write is taken, the whole window from
+  // PSEL (for a read three APB periods earlier) to the answer, with the first offset moved by a
+  // quarter step from one pair of seeds to the next, so that the phases of one parity fill in a
+  // grid four times finer. The offsets keep off the edges of apb_pclk. Even seeds use the other
+  // parity.
+  typedef struct {
+    reset_t  which;
+    access_t access;
+    bit      delivery;
+  } sweep_t;
+
+  localparam int SWEEPS = 7;
+  localparam sweep_t SWEEP [SWEEPS] = '{
+    '{APB_RESET, CTRL_WRITE, 1'b1},
+    '{APB_RESET, CTRL_WRITE, 1'b0},
+    '{APB_RESET, SWAP_WRITE, 1'b1},
+    '{APB_RESET, SWAP_WRITE, 1'b0},
+    '{CORE_RESET, CTRL_WRITE, 1'b0},
+    '{CORE_RESET, SWAP_WRITE, 1'b0},
+    '{CORE_RESET, CTRL_READ, 1'b0}
+  };
+
+  int sweep_cases [SWEEPS];
+  int sweep_failures [SWEEPS];
+
+  // +sweeps=46 runs sweeps 4 and 6 alone, in the order of SWEEP
+  function automatic bit selected(input int index);
+    if (only_sweeps == "")
+      return 1'b1;
+    foreach (only_sweeps[i])
+      if (only_sweeps[i] == "0" + index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic sweep(input int index);
+    sweep_t  plan = SWEEP[index];
+    int      group_cases = cases;
+    int      group_failures = failures;
+    int      seeds = plan.delivery ? delivery_seeds : waiting_seeds;
+    real     step = plan.delivery ? delivery_step : waiting_step;
+    int      seed;
+    bit      parity;
+    real     first;
+    real     last;
+    printed = 0;
+    for (int j = 0; j < seeds; j++) begin
+      seed = phase * seeds + j + 1;
+      parity = (seed % 2 == 0);
+      if (plan.delivery) begin
+        first = taken_at[parity][plan.access] - CLK_PERIOD - 0.5 + step / 4.0;
+        last = taken_at[parity][plan.access] + 0.5;
+      end else begin
+        first = step * (2 * (((seed - 1) / 2) % 4) + 1) / 8.0;
+        if (plan.access == CTRL_READ)
+          first -= READ_LEAD * APB_PERIOD;
+        last = answered_at[parity][plan.access];
+      end
+      for (int k = 0; first + k * step <= last; k++)
+        run_case(plan.which, plan.access, first + k * step, seed, parity);
+    end
+    sweep_cases[index] += cases - group_cases;
+    sweep_failures[index] += failures - group_failures;
+  endtask
+
+  function automatic string sweep_name(input int index);
+    sweep_t plan = SWEEP[index];
+    int     seeds = plan.delivery ? delivery_seeds : waiting_seeds;
+    return $sformatf("%s alone, %s, %s, by %0.3f ns at %0d phases, %0d seed%s each",
+                     plan.which == APB_RESET ? "apb_presetn" : "rst_n", access_name(plan.access),
+                     plan.delivery ? "the clk cycle before it is taken"
+                     : plan.access == CTRL_READ ? "three periods before PSEL to the answer" : "the whole access",
+                     plan.delivery ? delivery_step : waiting_step, phases, seeds, seeds == 1 ? "" : "s");
+  endfunction
 
   // +rerun_reset=apb_presetn|rst_n +rerun_access=ctrl|swap|read +rerun_offset=NS +rerun_seed=N
-  // runs one case alone, with a trace of its transfers
+  // +rerun_phase=N runs one case alone, with a trace of its transfers. The case repeats exactly
+  // with the +phases, +skew and +late_window of its sweep and the offset as printed.
   task automatic rerun();
     string reset_name;
     string access;
     real   offset = 0.0;
     int    seed = 1;
+    int    value = 0;
     void'($value$plusargs("rerun_reset=%s", reset_name));
     void'($value$plusargs("rerun_access=%s", access));
     void'($value$plusargs("rerun_offset=%f", offset));
     void'($value$plusargs("rerun_seed=%d", seed));
+    void'($value$plusargs("rerun_phase=%d", value));
+    calibrate_phase(value);
     trace = 1'b1;
     printed = 0;
     run_case(reset_name == "apb_presetn" ? APB_RESET : CORE_RESET,
@@ -495,13 +599,21 @@ module frn_reset_cross_tb;
              seed != 0 && seed % 2 == 0);
   endtask
 
+  // Shards take every shards-th phase.
+  int shard = 0;
+  int shards = 1;
+
   initial begin
     void'($value$plusargs("skew=%f", skew));
+    void'($value$plusargs("late_window=%f", late_window));
+    void'($value$plusargs("phases=%d", phases));
     void'($value$plusargs("delivery_seeds=%d", delivery_seeds));
     void'($value$plusargs("delivery_step=%f", delivery_step));
     void'($value$plusargs("waiting_seeds=%d", waiting_seeds));
     void'($value$plusargs("waiting_step=%f", waiting_step));
     void'($value$plusargs("flops=%d", expected_flops));
+    void'($value$plusargs("first_stages=%d", expected_first_stages));
+    void'($value$plusargs("sweeps=%s", only_sweeps));
     void'($value$plusargs("shard=%d", shard));
     void'($value$plusargs("shards=%d", shards));
     trace = $test$plusargs("trace");
@@ -513,24 +625,41 @@ module frn_reset_cross_tb;
                expected_flops);
       $fatal(1, "skew model not in place");
     end
-
-    for (int parity = 0; parity < 2; parity++)
-      for (int access = CTRL_WRITE; access <= CTRL_READ; access++)
-        calibrate(parity, access_t'(access));
-    if (failures > 0) begin
-      $display("reset-cross: calibration failed, no sweep run");
-      $fatal(1, "calibration failed");
+    if (frn_reset_skew::list_missing || frn_reset_skew::first_stages == 0
+        || frn_reset_skew::first_stages != expected_first_stages) begin
+      $display("FAIL reset-cross: %0d flops are first stages, the list names %0d", frn_reset_skew::first_stages,
+               expected_first_stages);
+      $fatal(1, "first stages not in place");
+    end
+    if (phases < 1) begin
+      $display("FAIL reset-cross: %0d phases", phases);
+      $fatal(1, "no phases");
     end
 
     if ($test$plusargs("rerun_reset")) begin
       rerun();
     end else begin
-      for (int access = CTRL_WRITE; access <= SWAP_WRITE; access++) begin
-        sweep(APB_RESET, access_t'(access), 1'b1, delivery_step, delivery_seeds);
-        sweep(APB_RESET, access_t'(access), 1'b0, waiting_step, waiting_seeds);
+      for (int value = shard; value < phases; value += shards) begin
+        calibrate_phase(value);
+        for (int index = 0; index < SWEEPS; index++)
+          if (selected(index))
+            sweep(index);
       end
-      for (int access = CTRL_WRITE; access <= CTRL_READ; access++)
-        sweep(CORE_RESET, access_t'(access), 1'b0, waiting_step, waiting_seeds);
+      for (int index = 0; index < SWEEPS; index++)
+        if (selected(index))
+          $display("sweep: %s: %0d cases, %0d failures", sweep_name(index), sweep_cases[index], sweep_failures[index]);
+
+      // late resolution must have happened where it is on
+      foreach (frn_reset_skew::samples[register])
+        $display("late: %s: %0d samples in the window, %0d resolved late", register,
+                 frn_reset_skew::samples[register],
+                 frn_reset_skew::resolved_late.exists(register) ? frn_reset_skew::resolved_late[register] : 0);
+      $display("late resolution: window %0.3f ns, %0d first stages, %0d cases with a late first stage",
+               late_window, frn_reset_skew::first_stages, late_cases);
+      if (late_window > 0.0 && cases > 0 && late_cases == 0) begin
+        $display("FAIL reset-cross: no first stage resolved late in %0d cases", cases);
+        failures++;
+      end
     end
 
     $display("shard %0d of %0d: %0d cases, %0d failures", shard, shards, cases, failures);

@@ -1,15 +1,36 @@
-# Each reset alone during a core register access, on a netlist whose reset tree has skew
+# Each reset alone during a core register access, on a netlist whose reset tree has skew and whose
+# first stages may resolve late, at several phases of apb_pclk against clk
 
 RESET_CROSS_NETLIST ?= $(BUILD)/synth.v
 RESET_CROSS_DIR ?= $(CHECKS)/reset_cross
-# plusargs of the bench, for example +delivery_seeds=24 +waiting_step=0.125
+# Plusargs of the bench. The default runs 16 phases of apb_pclk against clk, with 2 seeds a phase
+# over the clk cycle in which an APB reset meets a write (by 0.125 ns) and 1 seed a phase over the
+# whole access (by 1 ns), in about 4 minutes at 4 shards. +late_window=NS sets the window in which
+# a first stage resolves late (2 ns), and +late_window=0 turns it off. +sweeps=DIGITS runs those
+# sweeps alone, numbered from 0 in the order of the summary (6 is the read that rst_n meets).
+# Longer runs:
+#   every sweep, four times as many cases: '+phases=32 +delivery_seeds=4 +waiting_seeds=2'
+#   a status snapshot that rst_n clears while it crosses, seen by a read two APB edges later,
+#   about 15 minutes of simulation: '+sweeps=6 +phases=64 +waiting_seeds=2 +waiting_step=0.5 +skew=1'
 RESET_CROSS_OPTIONS ?=
+# Shards take every n-th phase, so more shards than phases leaves some idle.
 RESET_CROSS_SHARDS ?= 4
 RESET_CROSS_TIMEOUT ?= 1500
 
 # reset flops that tests/reset/frn_reset_skew.sv models in place of the kit's
 RESET_CROSS_CELLS = sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1 sg13g2_dfrbp_2 \
 	sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
+
+# First stages: the reset synchronizers' (at release), the level synchronizers', the handshakes'
+# request and acknowledge synchronizers', and the registers that capture a handshake's word. Each
+# must be in the netlist, and tests/reset/late_flops.tcl fails on any other register whose D comes
+# from the other clock or a reset input. The netlist without the defect fix has no level
+# synchronizers, so its run needs RESET_CROSS_LATE_FLOPS without them.
+RESET_CROSS_LATE_FLOPS ?= u_core_reset.stage1 u_apb_reset.stage1 u_core_link_reset.stage1 u_apb_link_reset.stage1 \
+	u_apb_running_sync.stage1 u_core_reset_seen.stage1 \
+	u_regs.u_control_cdc.u_request_sync.stage1 u_regs.u_control_cdc.u_acknowledge_sync.stage1 \
+	u_regs.u_status_cdc.u_request_sync.stage1 u_regs.u_status_cdc.u_acknowledge_sync.stage1 \
+	u_regs.u_control_cdc.destination_data u_regs.u_status_cdc.destination_data
 
 .PHONY: check-reset-cross
 
@@ -31,10 +52,14 @@ check-reset-cross:
 	if [ -n "$$unmodeled" ]; then echo "FAIL reset-cross: no skew model for$$unmodeled"; exit 1; fi; \
 	flops=$$(awk -v cells="$(RESET_CROSS_CELLS)" 'BEGIN { split(cells, list, " "); for (i in list) modeled[list[i]] = 1 } \
 		$$1 in modeled { count++ } END { print count + 0 }' $(RESET_CROSS_NETLIST)); \
+	tclsh tests/reset/late_flops.tcl $(RESET_CROSS_NETLIST) "$(strip $(RESET_CROSS_LATE_FLOPS))" \
+		$(filter-out %_udp.v,$(RESET_MODELS)) > $$dir/first_stages.txt || exit 1; \
+	first_stages=$$(wc -l < $$dir/first_stages.txt); \
 	{ echo tests/reset/frn_reset_skew.sv; echo $(RESET_CROSS_NETLIST); \
 		printf -- '-v %s\n' $(RESET_MODELS); echo tests/reset/frn_reset_cross_tb.sv; } > $$dir/files.f; \
 	for shard in $$(seq 0 $$(( $(RESET_CROSS_SHARDS) - 1 ))); do \
 		{ timeout $(RESET_CROSS_TIMEOUT) $(call four_state_sim,frn_reset_cross_tb,$$dir/files.f,1) +flops=$$flops \
+			+late_flops=$$dir/first_stages.txt +first_stages=$$first_stages \
 			+shard=$$shard +shards=$(RESET_CROSS_SHARDS) $(RESET_CROSS_OPTIONS) > $$dir/shard$$shard.log 2>&1; \
 			echo $$? > $$dir/shard$$shard.status; } & \
 	done; \
@@ -49,5 +74,5 @@ check-reset-cross:
 	done; \
 	awk -f tests/reset/reset_cross_summary.awk $$dir/shard*.log | tee $$dir/summary.txt; \
 	grep -qE '^reset-cross: [1-9][0-9]* cases, 0 failures$$' $$dir/summary.txt || status=1; \
-	echo "reset-cross ran on $(RESET_CROSS_NETLIST), $$flops flops, in $(RESET_CROSS_SHARDS) shards, $$(( $$(date +%s) - start )) s"; \
+	echo "reset-cross ran on $(RESET_CROSS_NETLIST), $$flops flops ($$first_stages first stages), in $(RESET_CROSS_SHARDS) shards, $$(( $$(date +%s) - start )) s"; \
 	exit $$status

@@ -336,7 +336,9 @@ reset ends. The proof's fault, ``apb_running`` taken from the first stage,
 is caught at step 39 by the port comparison alone: a ``CTRL`` write that
 meets an APB reset is dropped. To end within a minute, that bounded run
 makes both clocks rise in every step, which removes traces but adds none.
-The proof models no metastability.
+The proof models no metastability. ``frn6_eco``'s merge is ``frn6``'s, so
+its proof target also runs the reader check of the ``u_merge.taken`` proof
+on its whole block.
 
 ``make proofs-faults`` shows the same proofs catching the merge's ``flit``
 and ``pid_count`` without their resets, and the reader check catching a

@@ -6,8 +6,8 @@ FORMAL_READERS := idle-readers
 # The second stepping's proofs run on its patched copy of the sources, where their own patch has
 # fitted the miters to the new ports and registers. frn6's run on its own copy, which holds the same
 # patches and six lanes; the job files, whose patch names the second stepping's folders, are copied
-# into its formal folder with those names changed. frn6_eco's copy takes the proof of the reset
-# crossings alone (make proofs-frn6_eco).
+# into its formal folder with those names changed. frn6_eco's merge is frn6's, so its copy takes
+# the proof of the reset crossings and the reader check (make proofs-frn6_eco).
 ifneq ($(filter $(REVISION),step2 frn6 frn6_eco),)
 FORMAL := build/$(REVISION)/formal
 FORMAL_SOURCE := build/$(REVISION)/src/
@@ -24,7 +24,6 @@ FORMAL_COPY := build/step1/src/design.json
 endif
 ifeq ($(REVISION),frn6_eco)
 FORMAL_PROOFS :=
-FORMAL_READERS :=
 endif
 # The merge's miters read the frozen RTL, which step1's defect fix leaves as it is. The reader check
 # takes the whole block, so step1's runs on its copy with the fix.

@@ -948,7 +948,8 @@ CI
   frn6-check-floorplan``), and its fault cases (``make
   frn6-check-floorplan-faults``);
 * the mutant proofs and their planted faults on ``frn6``'s sources (``make
-  proofs-frn6``).
+  proofs-frn6``), and on ``frn6_eco``'s the proof of ``u_apb_running_sync.stage1``
+  with the reader check (``make proofs-frn6_eco``).
 
 CI aims at 20 minutes with both levels. In a clean clone with an empty
 HOME, ``bash .ci/run`` passed its 14 steps in 14 minutes (commit a77ae0e),
@@ -965,7 +966,10 @@ seconds (commit 7434d7f), beside the own scripts of two layouts, and in
 placement (``make check-reset-cross``), its 18 steps passed in 22 minutes
 52 seconds (commit e9b17fa), beside three sign-off runs, and in 26 minutes 9
 seconds (commit 599ce41) on an otherwise idle machine, over the 20 minutes
-that CI aims at. An
+that CI aims at. With the third mutant's proof on ``frn6_eco`` (``make
+proofs-frn6_eco``) and late first stages in the reset-crossing check, its 19
+steps passed in 29 minutes 48 seconds (commit 3cfca6f) and 26 minutes 11
+seconds (commit 767a204), each beside the sign-off runs of release 3.0. An
 earlier clone of commit d683997 failed one step, ``frn6``'s mutant
 proofs, whose read of the RTL did not know the new tie pair wrapper; the
 version patch now lists it and the proof reads models of the two tie

@@ -25,30 +25,34 @@ and keeps the sticky status bits, and `INFO` reads version 3.
 
 ![layout of the routed frn6, SRAM column on the east, exponent banks turned above it, keep-out at the north-east corner](runs/route_frn6_07_small.png)
 
-**Status.** Release 2.2 is commit 9775ac5; releases 2.1, 2.0, 1.2, 1.1
-and 1.0 were commits 292d555, a632f8e, 31cc954, 8cfa613 and 910e757.
-Release 3.0 has not been made. Every level now carries the fix of three
-RTL defects (a this-step host write accepted in the cycle before its
+**Status.** Release 3.0 is commit bb6cd79 (run record release_30);
+releases 2.2, 2.1, 2.0, 1.2, 1.1 and 1.0 were commits 9775ac5, 292d555,
+a632f8e, 31cc954, 8cfa613 and 910e757. Every level carries the fix of
+three RTL defects (a this-step host write accepted in the cycle before its
 particle opens, an uplink credit at a count of 256, and resets that
 cleared the other domain's handshake half at no fixed time), as one patch,
 eco/rtl_fix.patch, that make applies first to the sources of every level,
-with a test for each that failed before it (run record fix_01). All four
-layouts were made again from those sources: `step1` (run route_05),
-`step2` (ECO A and ECO B on route_05, run eco_06), `frn6` (route_frn6_07)
-and `frn6_eco` (ECO C on route_frn6_07, eco_frn6_02, by a patch written
-again for that layout). In the working build of commit e9b17fa each gave
-`SIGNOFF PASS` (`frn` and `frn6` 30 checks, `frn_eco` and `frn6_eco` 31
-with their frozen checks), each run with `--record`, and the own scripts
-and the hand-off views' check passed on each layout (scan shift through every chain, four-state reset, current density, clock slew, floorplan and keep-out, metal density, and for `step2` and `frn6_eco` their clock wires against those of their start). The
-table's figures come from those runs. `step1` rebuilds byte for byte from
-a clean build folder (`final.def` 029aef92...), and `frn6` gives the same
-layout at 6 and 8 threads; `make signoff` from a clean checkout was not
-run on this commit, so there is no release run. ECO C's patch for
-route_frn6_06, which the new layout no longer takes, stays in the tree as
-frn6_eco/eco_c_route_frn6_06.tcl and runs at commit c438df7 (as
-frn6_eco/eco_c.tcl). The open list (`tb/pending`) holds one row, the
-clock arrival target of `step2`, so **the design is not signed off**
-against that target.
+with a test for each that failed before it (run record fix_01). The four
+layouts are `step1` (run route_05), `step2` (ECO A and ECO B on route_05,
+run eco_06), `frn6` (route_frn6_07) and `frn6_eco` (ECO C on
+route_frn6_07, eco_frn6_02). In a clean clone of bb6cd79 with an empty
+build folder, `make signoff RECORD=1` rebuilt all four byte for byte,
+gave `SIGNOFF PASS` on each (`frn` and `frn6` 30 checks, `frn_eco` and
+`frn6_eco` 31 with their frozen checks) with the recorded figures
+unchanged; the own scripts and the hand-off views' check passed on the
+`step1`, `step2` and `frn6` layouts there (those of `frn6_eco` were
+still running when this was written, and passed on the same layout in
+the working build); the release runs there gave `SIGNOFF PASS`
+on all four (`frn` 31 checks, `frn_eco` 32, `frn6` 31,
+`frn6_eco` 32, each with its record check). The table's figures come from those runs.
+Later commits add a proof of the third surviving mutant, late first
+stages and clock phases in the gate-level reset-crossing check, the
+design review of the reset crossings and documents; no layout input
+changed. ECO C's patch for route_frn6_06, which the new layout no longer
+takes, stays in the tree as frn6_eco/eco_c_route_frn6_06.tcl and runs at
+commit c438df7 (as frn6_eco/eco_c.tcl). The open list (`tb/pending`)
+holds one row, the clock arrival target of `step2`, so **the design is
+not signed off** against that target.
 
 ## Targets and results
 
@@ -79,7 +83,7 @@ against that target.
 | clock wires | the clock tree kept as built | | 2,101 of 2,103 clock nets as in `step1`, 2 leaves with a branch added; at one leaf +10.6 ps beyond the new load, below unchanged nets at most +11.4 ps (0.64%, slow); the target stands in `tb/pending` | | 2,711 of 2,711 clock nets as in `frn6` (frozen check and own check); arrivals at most +1.3 ps (0.08%, slow) below unchanged nets, at a status word register beside the new wires |
 | hand-off views | the plan's bound of 10 ps on an optimistic model figure | at most +3.2 ps (slow), +3.8 (typical), +1.3 (fast) | at most +3.6 ps (slow), +3.1 (typical), +1.7 (fast) | at most +6.4 ps (slow), +4.7 (typical), +2.5 (fast) | at most +6.4 ps (slow), +4.7 (typical), +2.5 (fast) |
 | coverage | 90% lines and branches | 99.76% lines, 98.66% branches | 99.76%, 98.65% | 99.76%, 98.67% | 99.76%, 98.67% |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20; two survivors proved invisible at the ports, the third argued (below) | 30 of 30, 18 of 20; one survivor proved invisible, one argued | 30 of 30, 18 of 20; one survivor proved invisible, one argued | 30 of 30, 18 of 20 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20; the three survivors proved invisible at the ports | 30 of 30, 18 of 20; both survivors proved invisible | 30 of 30, 18 of 20; both survivors proved invisible | 30 of 30, 18 of 20; `u_apb_running_sync.stage1` proved invisible, `u_merge.taken` proved on `frn6`'s merge, which ECO C leaves as it is, with the block's reader check on `frn6_eco` |
 
 ## What is closed and what is open
 
@@ -96,7 +100,7 @@ levels with the fix in the working build; the project's own scripts on every lay
 reset, current density, clock slew, floorplan and keep-out targets, metal
 density, and for `step2` its clock wires against `step1`'s), each seen to
 fail on a planted fault and registered with the
-sign-off run; proofs that two of the surviving mutants cannot be seen at
+sign-off run; proofs that the surviving mutants cannot be seen at
 the ports; hand-off views for each revision, built by make, and their check
 against the layout, which passes at every corner and is seen to fail on
 four damaged views. For `frn6`: its sources made by make from the
@@ -126,34 +130,32 @@ below.
 
 Open, and weaknesses found on the way:
 
-- CI (`bash .ci/run`, 18 steps) passed in 26 minutes on an otherwise idle
-  machine (commit 599ce41), over the 20 minutes it aims at, since the
-  gate-level reset-crossing check joined it.
-- No release run: the four sign-off runs, own scripts and views' checks
-  above ran in the working build; `make signoff` and `make
-  signoff-release` from a clean checkout were not run on this commit.
-- A third control mutant survives on every level: `u_apb_running_sync`'s
-  first stage without its reset. That stage samples `apb_presetn` at
-  every edge, so the mutant only lets `apb_running` rise one edge earlier
-  after a core reset, when no control word can have arrived; this is an
-  argument, and no proof or test covers it (verification document, Not
-  covered).
+- CI (`bash .ci/run`, 19 steps) passed in 26 minutes on a clean clone of
+  commit 767a204 with an empty HOME, with a release run beside it on the
+  machine, over the 20 minutes it aims at (18 steps took 26 minutes at
+  599ce41 on an idle machine).
+- The proof that `u_apb_running_sync.stage1` without its reset cannot be
+  seen at the ports assumes that each reset spans three `clk` edges; with
+  two the mutant can be seen (an APB reset in the first `clk` cycle after
+  a core reset). The specified 40 ns gives more than four. The proof models
+  no metastability.
 - The reset-crossing check (`make check-reset-cross`) models the reset
-  tree's skew (0 to 3 ns a flip-flop) but no gate delay and no
-  metastability, starts every case at one phase of the two clocks, reads
-  only `CTRL`, and runs with no traffic, so its counter checks see zeros.
-  The fix's margin against a synchronizer whose first stage resolves late
-  (a word is used two cycles after it arrives, and the other side's
-  running flag needs at most three edges) rests on the plan's argument.
+  tree's skew (0 to 3 ns a flip-flop), 16 phases of the two clocks and a
+  late first stage at each of the 99 flip-flops that a crossing feeds,
+  but no gate delay; it reads only `CTRL` and `STATUS` and runs with no
+  traffic, so its counter checks see zeros. A status snapshot used one
+  cycle early is caught in 4 of its 26,672 default cases, and reliably
+  only in a longer run outside CI (verification document, Defect fixes).
 - The fix costs latency: a register write takes two `clk` cycles more and
   a snapshot two `apb_pclk` cycles more, and core registers answer within
   twelve `apb_pclk` cycles after a core reset (eight before). The host
   port's `host_valid` now reaches the lane control's open, and that path
   leads at the typical and fast corners of `step1` (typical +2.700 ns).
-- The reset and handshake scheme that the fix brings (level synchronizers
-  of each reset, words used two cycles after they arrive) changes the
-  plan's clocking, and it has not had a review of its own in the design
-  review document; the gate-level check and the bench are its only tests.
+- The design review of the reset crossings (RC1 to RC5) found no case
+  that fails within the specification, but two of its margins exist only
+  because each reset stays low for 40 ns (17.4 ns less the reset tree's
+  delay after a core reset, 22.6 ns after an APB reset), and an APB reset
+  that ends while `rst_n` is still low (RC4) is argued and not tested.
 - The locked bench's own models still hold the old behaviour in two
   places (a host write in the cycle before an open taken as too late, and
   an uplink credit at 256 counted when a flit leaves); the new runs
@@ -172,10 +174,14 @@ Open, and weaknesses found on the way:
   island of each kind. The spare flip-flops' data input is held by their
   own output, since a tie there leaves an unconstrained endpoint that
   stops the flow.
-- `frn6`'s VDD drop rose from 0.072% (route_frn6_06) to 0.090%, at a
-  clock leaf buffer on the west edge; the cause was not analysed, and the
-  flow-to-sign-off hold gap (`make frn6-hold-gap`) was not measured on
-  route_frn6_07.
+- `frn6`'s VDD drop rose from 0.072% (route_frn6_06) to 0.090%
+  (1.08 mV), at a clock leaf buffer beside the lane input buffers on the
+  west edge. Read from route_frn6_07's sign-off files: the worst points lie
+  at x = 20 to 40 um, west of the first TopMetal1 strap (x = 76.86 um)
+  that carries the feed points, and about 70 um from the nearest feed
+  point (150 um apart); no other 100 um column exceeds 0.59 mV. Why it
+  rose from route_frn6_06 was not analysed, and the flow-to-sign-off hold
+  gap (`make frn6-hold-gap`) was not measured on route_frn6_07.
 - Setup of `step2`: +1.308 ns against `step1`'s +1.504 ns. Its worst
   path at every corner runs from `host_valid` through the open that a
   host write now holds (run record fix_01) to the retry queue's
@@ -255,7 +261,7 @@ that they are installed.
 - The gate-level reset-crossing check on the synthesized netlist (in CI): `make check-reset-cross` (`RESET_CROSS_NETLIST=` another netlist)
 - Hand-off views and their check: `make views check-views REVISION=step1` (or `step2`)
 - The own scripts on a layout: `make signoff-scripts REVISION=step1` (or `step2`), and their planted faults: `make signoff-script-faults`
-- Proofs that the surviving mutants are invisible at the ports: `make proofs` (`make proofs-step2` and `make proofs-frn6` on the two other levels' sources, with their planted faults)
+- Proofs that the surviving mutants are invisible at the ports: `make proofs` (`make proofs-step2`, `make proofs-frn6` and `make proofs-frn6_eco` on the other levels' sources, with their planted faults)
 - The bench on tops of five and six lanes (outside CI): `make bench-lanes`
 - Hold cells of a routed base by stage, endpoint and clock skew: `make hold-cells` (of `frn6`: `make frn6-hold-cells HOLD_SIGNOFF=build/signoff/frn6`)
 - The flow's fast-corner hold on its repair extraction against sign-off's, endpoint by endpoint: `make frn6-hold-gap HOLD_SIGNOFF=build/signoff/frn6` (a sign-off run of the same `final.def`)

@@ -563,8 +563,8 @@ described in Force reduction node: verification, Metal revision.
      - medium
      - ``make signoff`` and ``make signoff-release`` run at most three at once, 5 cores each, and
        start ``frn6_eco`` when ``frn`` ends.
-     - the Makefile's signoff_all; the log of ``make signoff`` for release
-       3.0, which has not been run to its end
+     - the Makefile's signoff_all; run record release_30 (three record runs side by side, then
+       ``frn6_eco``'s, with no run stopped for lack of memory)
    * - DM1
      - ECO C made as the second stepping's ECOs were, by copying the changed registers' cones from
        a new netlist, needs a gate of synthesis' choosing per counter bit and about nine buffers,

@@ -75,13 +75,13 @@ Own scripts and views
 ---------------------
 
 After the four record runs, ``make signoff`` ran the project's own scripts and the hand-off views
-with their check on each layout. On ``step1``, ``step2`` and ``frn6`` each gave
+with their check on each layout, and ended with exit status 0. On every layout it gave
 ``signoff-scripts: all passed`` (scan shift through every chain, four-state reset, current density,
-clock slew, floorplan and keep-out, metal density, and for ``step2`` its clock wires:
-``2103 nets compared, 2101 unchanged, 2 with added branches``) and ``check_views: passed`` for the
+clock slew, floorplan and keep-out, metal density, and the clock wires of ``step2``,
+``2103 nets compared, 2101 unchanged, 2 with added branches``, and of ``frn6_eco``,
+``2711 nets compared, 2711 unchanged, 0 with added branches``) and ``check_views: passed`` for the
 layout and for the model and timing at every corner; the most optimistic model figure of
-``step1`` was +3.2 ps (slow, hold). Those of ``frn6_eco`` were still running when this record was
-written; on the same layout in the working build of commit e9b17fa they passed.
+``step1`` was +3.2 ps (slow, hold).
 
 Not run
 -------

@@ -39,10 +39,9 @@ route_frn6_07, eco_frn6_02). In a clean clone of bb6cd79 with an empty
 build folder, `make signoff RECORD=1` rebuilt all four byte for byte,
 gave `SIGNOFF PASS` on each (`frn` and `frn6` 30 checks, `frn_eco` and
 `frn6_eco` 31 with their frozen checks) with the recorded figures
-unchanged; the own scripts and the hand-off views' check passed on the
-`step1`, `step2` and `frn6` layouts there (those of `frn6_eco` were
-still running when this was written, and passed on the same layout in
-the working build); the release runs there gave `SIGNOFF PASS`
+unchanged, and the own scripts and the hand-off views' check passed on
+all four layouts (`make signoff` exit status 0); the release runs there
+gave `SIGNOFF PASS`
 on all four (`frn` 31 checks, `frn_eco` 32, `frn6` 31,
 `frn6_eco` 32, each with its record check). The table's figures come from those runs.
 Later commits add a proof of the third surviving mutant, late first
